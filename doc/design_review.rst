@@ -12,8 +12,8 @@ plan in the same way, and the architecture changes made during the design got th
 Each row gives the failing case, its severity, the fix or the reason for none, and the test or run
 that covers it. A severity of blocks means that a requirement cannot be met, degrades means that a
 figure or a function suffers, and minor means a rare or local effect. A proposal that is not
-adopted is marked open. A covering test marked "not yet run" is planned and has not produced a
-result.
+adopted is marked open. Where a case is not run here, its row says so and gives the reason, and
+a figure names the design it was measured on.
 
 2 Architecture Review
 ---------------------
@@ -89,7 +89,11 @@ The findings on the architecture are listed in the following table.
      - blocks
      - The receiver counts the sender's crossing modulo 3,564 and uses the label only as a check.
        Its alignment test accepts the label jump of 20 at the wrap.
-     - Top-level testbench past an orbit wrap with segments in crossings 3563 and 0 (not yet run).
+     - make board-tb (case ci) compares crossings 3563 and 0 of an orbit wrap, both carrying
+       segments, and every frame and truncation record of 628 and 300 crossings with the model.
+       make board-tb-long32 and board-tb-long35 compare crossings 3563 and 0 of two wraps and
+       crossing 0 of a third in 11,128 crossings each. All equal the model (design 58b7c12). One
+       bit changed in the model frame of crossing 0 fails the wrap check.
    * - R6
      - Suppression that compares quality ranks needs about 14 inputs per cell, so map fill and
        scan cost eleven LUT4 per cell instead of eight. The device reaches 86 percent at 32 bins
@@ -110,8 +114,11 @@ The findings on the architecture are listed in the following table.
      - The sorters get a budget line of their own, the 35-bin image has a ceiling of 80 percent of
        the LUT4, and one sector is synthesized and placed before the rest of the core is written.
      - The one-sector probe projects the 35-bin image at 40,750 LUT4, 48.7 percent of the device,
-       with the other units at their estimates (specification, section 4.9). Utilization of every
-       full-size run (not yet run).
+       with the other units at their estimates (specification, section 4.9). make board-pack packs
+       the complete image of design 58b7c12 to 69,821 TRELLIS_COMB at 32 bins (83.5 percent) and,
+       with BOARD_NCURV=35, to 72,391 (86.6 percent), above the 80 percent ceiling, which stays
+       open under S3. runs/board records the utilization of every full-size run. The 35-bin image
+       of the complete design has not been placed and routed.
    * - R8
      - A sender's crossing label leads the word's arrival by the drift and cable time, for example
        16 crossings. The board read stale slots and released its output 32 crossings after the
@@ -120,8 +127,12 @@ The findings on the architecture are listed in the following table.
      - A host-writable arrival offset D that survives resets, resyncs and clock loss, an arrival
        monitor per link, and the latency counted from the nominal arrival crossing.
      - make link-smoke checks the presented words and the measured arrival offsets with offsets of
-       16 and 17 crossings against D = 16 (no result recorded yet). Top-level testbench measuring
-       the latency at the pins after reset and after resync (not yet run).
+       16 and 17 crossings against D = 16: 66,051 words and all 24 offsets as sent (design
+       58b7c12). make board-tb-spread-drift sends the even links at their nominal crossing and
+       the odd links one crossing later. The offsets read over Ethernet are 16 on 12 links and 17
+       on 12 against D = 16, the frames equal the model in 628 and 300 crossings, and the latency
+       at the pins is 798,424 ps (384 bit periods) after configuration and after a core reset and
+       a resync.
    * - R9
      - A divider calculator set the phase detector to 4.45 MHz in the edge PLLs and 8.33 MHz in the
        SRAM PLL, below the 10 MHz minimum, where the lock indication is unreliable and a relock can
@@ -183,9 +194,13 @@ on each is given in the following table.
        "EXTERNAL" takes the edge clocks from it. With an assumed lock time of 2 ms, to be confirmed
        with the chosen part, the relock takes 3.16 ms before link alignment. The PLL build's miss
        stays a known issue.
-     - Relock budget of the specification, section 8.3 (computed, link alignment to be measured).
-       skel-external routes the external build at seed 1. Testbench of the clock-loss
-       sequence with a modeled lock time (not yet run).
+     - Relock budget of the specification, section 8.3. skel-external routes the external build
+       at seed 1. make relock-run runs the clock-loss sequence at the design's own settings with
+       the multiplier's lock modeled at the assumed 2 ms and every ECP5 PLL at 15 ms (design
+       58b7c12). The external build gives valid frames 3.10 ms and realigned links 4.59 ms after
+       the clock's return, 4.61 ms with link 0 dead. The PLL build takes 16.10 and 17.67 ms and
+       fails the 10 ms limit, which stays a known issue. The multiplier's lock time and holdover
+       are assumptions about the part.
    * - P2
      - Output latency can move by one bit. A design that searches the fast-command DELAYF eye at
        every realignment can settle one bit away, because the tap range exceeds one bit period,
@@ -195,9 +210,15 @@ on each is given in the following table.
        touches. Later realignments redo only the word alignment, so the rotation changes only with
        the divider phase, which the output framer follows.
      - The fast-command receiver keeps the tap and its commissioned flag through every reset and
-       realigns only the rotation. make link-scenarios runs a core reset and a resync (no result
-       recorded yet). Top-level testbench measuring the latency at the pins after reset, resync and
-       relock with drifting link phase (not yet run).
+       realigns only the rotation. make link-scenarios: tap and slot unchanged by a core reset,
+       timing_valid back 48.9 us after the reset and 44.9 us after a resync (design 58b7c12).
+       make board-tb-spread-drift and board-tb-clockloss-drift drift the fast-command link by up
+       to 0.5 ns against the experiment clock, so that it realigns about 0.3 ns from its phase at
+       commissioning. The latency at the pins stays 798,424 ps (384 bit periods) after
+       configuration, after a core reset and a resync, and after a clock loss and relock. In make
+       relock-run the time base returns 7.3 ns later in the external build and 3.1 ns later in the
+       PLL build, and the latency after the relock equals the latency before it (799,423 and
+       798,423 ps). A drift of a bit period or more is not run.
    * - P3
      - A bad working image makes the board reboot forever. With the golden image at address 0
        booting the working image, a corrupt working image makes the configuration engine fall
@@ -230,8 +251,13 @@ on each is given in the following table.
        session is refused with WRONG_SESSION before it has any effect.
      - The counterexample of the model without the session check (request 7 arming twice) is
        replayed by make proto-test and, against the engine and bridge RTL, by make host-test. The
-       swap run of make model passes with 750,501 states. The retry of a swap arm across an
-       Ethernet reset at the board's pins is not yet run.
+       swap run of make model passes with 750,501 states. make board-tb-swap-retry at the pins
+       (design 58b7c12): an arm that reached the board 1.3 us before an Ethernet reset was
+       executed and its answer was cut, the host's retry in the old session 40 us later was
+       refused WRONG_SESSION, SWAP_STATUS counted one swap, and the frames after the next
+       RUN_BOUNDARY equal the model with the new tables. With the session and sequence checks
+       removed from a copy of the engine, the retry armed the swap again and 429 frames after that
+       boundary differed.
 
 4 Architecture Changes
 ----------------------
@@ -329,7 +355,9 @@ failing cases that it still shows are given with it.
      - minor
      - D is written at commissioning, between runs, as the interface states. No change to the
        design.
-     - make link-scenarios writes D in mid-traffic (no result recorded yet).
+     - make link-scenarios writes D = 17 in mid-traffic. Every link leaves service, all 24 are
+       back 183.0 us after the write with the shortened sweep, and their words then follow the new
+       D (design 58b7c12). The frames at the pins during the outage are not compared.
    * - B1
      - The session register restarts at 1 when the FPGA is configured, so a reload can bring back a
        session number that the host still holds. After a reload that the host does not notice,
@@ -426,7 +454,7 @@ failing cases that it still shows are given with it.
      - minor
      - Open. Every image now carries spill, so flagged tables cannot meet an image without it. A
        BUILD bit is not yet added.
-     - None yet.
+     - None. BUILD has no spill field that a test could read.
    * - V1
      - The map of the architecture, a bit map with fill, fired and four-of-four bits per cell and a
        2x2 block code toward the sorters, projected the 35-bin image to 86,603 LUT4 (103.5 percent

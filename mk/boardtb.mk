@@ -14,10 +14,11 @@ BOARDTB_LAUNCH_CYCLES ?= 0
 
 .PHONY: board-tb-build board-tb board-tb-standin board-tb-errors board-tb-resets board-tb-tables board-tb-readout \
         board-tb-spy-flash board-tb-clockloss board-tb-icarus board-tb-fixed board-tb-tables-full board-tb-long board-tb-long32 \
-        board-tb-long35 board-tb-clean
+        board-tb-long35 board-tb-spread-drift board-tb-clockloss-drift board-tb-swap-retry board-tb-clean
 
 TEST_TARGETS += board-tb board-tb-standin board-tb-errors board-tb-resets board-tb-tables board-tb-readout \
-                board-tb-spy-flash board-tb-clockloss board-tb-icarus
+                board-tb-spy-flash board-tb-clockloss board-tb-icarus board-tb-spread-drift board-tb-swap-retry \
+                board-tb-clockloss-drift
 
 # ============================================================================
 # CI cases, Verilator, on one shared build
@@ -75,6 +76,19 @@ board-tb-fixed:
 # All 16 units' tables loaded over Ethernet and swapped in mid-traffic
 board-tb-tables-full: board-tb-build
 	$(BOARDTB_RUN) tables_full --negative
+
+# Links late by 0 and 1 crossings against D = 16, fast-command link drifting,
+# a core reset and a resync
+board-tb-spread-drift: board-tb-build
+	$(BOARDTB_RUN) spread_drift --negative
+
+# The clock-loss case with the fast-command link drifting
+board-tb-clockloss-drift: board-tb-build
+	$(BOARDTB_RUN) clockloss_drift --negative
+
+# Swap arm whose answer an Ethernet reset cuts, retried in the old session
+board-tb-swap-retry: board-tb-build
+	$(BOARDTB_RUN) swap_retry --negative
 
 # Long case at both map sizes; make -j2 runs them side by side
 board-tb-long: board-tb-long32 board-tb-long35

@@ -21,9 +21,11 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from eth_checks import EthLog, check_ethernet                  # noqa: E402
+import arrival_check                                            # noqa: E402
 import flash_check                                              # noqa: E402
 import clockloss_check                                          # noqa: E402
 import readout_check                                            # noqa: E402
+import retry_check                                              # noqa: E402
 import spy_check                                                # noqa: E402
 from flash_check import dump_ranges                             # noqa: E402
 
@@ -82,6 +84,10 @@ class Case:
         self.host = row.get("host") or None
         self.rgmii_ppm = int(row.get("rgmii_ppm") or 0)
         self.exp_ppm = int(row.get("exp_ppm") or 0)
+        # Fast-command drift "ps/shift": peak in ps, triangle shifted by
+        # shift crossings
+        drift = (row.get("fc_drift") or "0/0").split("/")
+        self.fc_drift_ps, self.fc_drift_shift = int(drift[0]), int(drift[1])
         self.faults = row.get("faults") or None
         # Table swap: "combination:count:4" loads one window of one
         # combination, "full:<spill>" every unit with the model's tables
@@ -281,7 +287,8 @@ def full_table_swap(case, model, words, config, stimulus, directory):
 
 def swap_crossing(case, run, crossing_time, checks):
     """Absolute crossing of the RUN_BOUNDARY command that takes the swap,
-    from the arm write at the pins."""
+    from the first arm write at the pins and its answer. An arm whose answer
+    is lost to an Ethernet reset is bounded by the end of that reset."""
     log = EthLog(run.path, case.host_log)
     from proto.datagram import decode_request
     from board_reference import BoardReference
@@ -292,16 +299,18 @@ def swap_crossing(case, run, crossing_time, checks):
         if kind != "register":
             continue
         request, _ = decode_request(frame.fields["payload"])
-        if request and request.opcode == 3 and request.address == 0x0001_0010 and request.data[:1] == (2,):
-            arm = (log.times[index][1], request.sequence)
+        if request and request.opcode == 3 and request.address == 0x0001_0010 and request.data[:1] == (2,) \
+                and arm is None:
+            arm = (log.times[index][1], request.session, request.sequence)
     answer = None
     if arm is not None:
-        for frame in log.received:
-            if frame.kind == "udp" and frame.fields.get("source_port") == 19505 and frame.start > arm[0]:
-                payload = frame.fields["payload"]
-                if int.from_bytes(payload[4:6], "big") == arm[1]:
-                    answer = frame.start
-                    break
+        for start, response in retry_check.register_answers(log):
+            if start > arm[0] and (response.session, response.sequence) == arm[1:] and response.status < 0x80:
+                answer = start
+                break
+        cut = [end for start, end in log.intervals("eth") if arm[0] < start < arm[0] + 10_000_000 and end]
+        if answer is None and cut:
+            answer = cut[0]
     if arm is None or answer is None:
         checks.check(False, "table swap armed over Ethernet", "no arm write with its response in the log")
         return None
@@ -501,6 +510,8 @@ def simulate(case, launch, stimulus, directory):
                f"+rgmii_ppm={case.rgmii_ppm}", f"+exp_ppm={case.exp_ppm}"]
     if case.faults:
         command.append(f"+faults={fault_file(case, directory).resolve()}")
+    if case.fc_drift_ps:
+        command += [f"+fc_drift_ps={case.fc_drift_ps}", f"+fc_drift_shift={case.fc_drift_shift}"]
     if case.loss:
         command += [f"+loss_at={case.loss[0]}", f"+loss_crossings={case.loss[1]}"]
     if len(case.blocks) > 1:
@@ -946,6 +957,12 @@ def check_units(case, run, expected_dir, checks):
             spy_check.check_spy(lines, timeline, expected, checks)
         elif unit == "flash":
             flash_check.check_flash(lines, case.flash_dumps, checks)
+        elif unit == "arrival":
+            arrival_check.check_arrival(lines, run.parameters, checks)
+        elif unit == "retry":
+            retry_check.check_retry(EthLog(run.path, case.host_log), lines, timeline,
+                                    read_hex(expected_dir / "frames.hex"), read_hex(expected_dir / "frames_new.hex"),
+                                    run.number("swap_count"), checks)
         else:
             checks.check(False, f"unit {unit} known to the run script")
 
@@ -1054,6 +1071,23 @@ def negative_cases(case, run_log, stimulus, directory):
         result = check_run(case, Run(run_log), corrupted, Checks(quiet=True))
         caught = [failed for failed in result.failed() if target in failed]
         shown.check(caught, f"negative: {title} fails '{target}'", "; ".join(result.failed()))
+
+    # The frame of crossing 0 after the first wrap, with the old and the new
+    # tables, since a swap may come before it
+    wrap_line = next((case.line_of(a) for a in case.windows()[0] if case.board_crossing(a) == 0), None)
+    if wrap_line is not None:
+        corrupted = directory / "negative" / "wrap"
+        corrupted.mkdir(parents=True, exist_ok=True)
+        for other in ("frames.hex", "trunc.hex", "links.hex", "frames_new.hex", "trunc_new.hex"):
+            if (stimulus / other).exists():
+                shutil.copy(stimulus / other, corrupted / other)
+        for name in ("frames.hex", "frames_new.hex"):
+            if (stimulus / name).exists():
+                corrupt_hex(stimulus / name, corrupted / name, wrap_line, 1 << 56)
+        result = check_run(case, Run(run_log), corrupted, Checks(quiet=True))
+        caught = [failed for failed in result.failed() if "orbit wrap compared" in failed]
+        shown.check(caught, "negative: one bit of the model frame of crossing 0 after the wrap fails "
+                    "'orbit wrap compared'", "; ".join(result.failed()))
 
     # Corrupted logs: a clock word, a frame bit, frames of the last crossings
     # missing, and every frame after the first resync one bit period later
@@ -1223,6 +1257,14 @@ def unit_negatives(case, run_log, stimulus, shown):
     if "flash" in case.units:
         variants.append(("one byte of the working image in the flash", "dump_byte", {"dump_edit": dump_byte},
                          "flash content at the end equals the expected"))
+    if "arrival" in case.units:
+        variants.append(("arrival offset of link 5 one crossing later", "arrival_late",
+                         {"host_edit": arrival_check.one_crossing_more}, "measured arrival offsets equal"))
+    if "retry" in case.units:
+        variants.append(("WRONG_SESSION answer to the retried arm removed", "drop_refusal",
+                         {"run_edit": retry_check.drop_refusal}, "retried arm refused WRONG_SESSION"))
+        variants.append(("SWAP_STATUS read back with two swaps", "second_swap",
+                         {"host_edit": retry_check.second_swap}, "swap taken once before the retry"))
     for title, name, edits, target in variants:
         result = edited(name, **edits)
         caught = [failed for failed in result.failed() if target in failed]

@@ -66,6 +66,8 @@ module tb_board;
     integer end_at      = 0;
     integer drift_ps    = 200;
     integer drift_span  = 3000;
+    integer fc_drift_ps = 0;
+    integer fc_drift_shift = 0;
     integer loss_at        = -1;
     integer loss_crossings = 0;
     reg [8*512-1:0] stimulus_dir;
@@ -382,7 +384,10 @@ module tb_board;
     // fixed phase plus a slow triangular drift. With whole_early set, odd
     // links arrive one crossing early and the phases step by lane_step_ps
     // within a bit; otherwise the phases step by lane_step_ps across the
-    // crossing. The fast-command link is the reference.
+    // crossing. A negative whole_early turns the phase and the whole crossing
+    // into lateness, with the drift's peak added so that no word leaves
+    // early, and the links arrive at N and N + 1. The fast-command link is
+    // the reference.
     integer lane_step_ps = 2080;
     integer whole_early  = 0;
 
@@ -396,6 +401,8 @@ module tb_board;
             base     = ((link * 5) % 12) * lane_step_ps * 100;
             if (whole_early != 0 && link % 2 == 1)
                 base = base + crossing_centi;
+            if (whole_early < 0)
+                base = -base - drift_ps * 100;
             position = (absolute + 125 * link) % drift_span;
             ramp     = position < drift_span / 2 ? position : drift_span - position;
             early_centi = base + (drift_ps * 100 * ramp) / (drift_span / 2);
@@ -428,6 +435,19 @@ module tb_board;
         end
     endgenerate
 
+    // Fast-command link early by its own triangular drift, zero unless the
+    // case sets fc_drift_ps, shifted by fc_drift_shift crossings
+    function [63:0] fc_early_centi;
+        input integer absolute;
+        integer       position;
+        integer       ramp;
+        begin
+            position = (absolute + fc_drift_shift) % drift_span;
+            ramp     = position < drift_span / 2 ? position : drift_span - position;
+            fc_early_centi = (fc_drift_ps * 100 * ramp) / (drift_span / 2);
+        end
+    endfunction
+
     initial begin : fast_sender
         reg [63:0] bit_index;
         reg [63:0] at;
@@ -439,7 +459,7 @@ module tb_board;
             slot = bit_index % 12;
             if (slot == 0)
                 word = fc_word(bit_index / 12);
-            at = bit_time(bit_index, 64'd0);
+            at = bit_time(bit_index, fc_early_centi(bit_index / 12));
             if (at > $time)
                 #(at - $time);
             fc_pin    = word[11 - slot] & ~stopped($time);
@@ -585,6 +605,8 @@ module tb_board;
         void'($value$plusargs("resync2=%d", resync_second));
         void'($value$plusargs("drift_ps=%d", drift_ps));
         void'($value$plusargs("drift_span=%d", drift_span));
+        void'($value$plusargs("fc_drift_ps=%d", fc_drift_ps));
+        void'($value$plusargs("fc_drift_shift=%d", fc_drift_shift));
         void'($value$plusargs("lane_step_ps=%d", lane_step_ps));
         void'($value$plusargs("whole_early=%d", whole_early));
         void'($value$plusargs("loss_at=%d", loss_at));
@@ -631,6 +653,7 @@ module tb_board;
         $fdisplay(log, "P tap_shift %0d", dut.links.TAP_SHIFT);
         $fdisplay(log, "P dwell %0d", dut.links.DWELL);
         $fdisplay(log, "P drift_ps %0d %0d", drift_ps, drift_span);
+        $fdisplay(log, "P fc_drift_ps %0d %0d", fc_drift_ps, fc_drift_shift);
         $fdisplay(log, "P lane_step_ps %0d %0d", lane_step_ps, whole_early);
         $fdisplay(log, "P exp_ppm %0d", exp_ppm);
         $fdisplay(log, "P rgmii_ppm %0d", host.ppm);
