@@ -111,8 +111,21 @@ timing-test:
 	@grep -q "Fmax 101.50 MHz below" $(HOLD_CASE)/bad_report.log || { cat $(HOLD_CASE)/bad_report.log; exit 1; }
 	@echo "timing-test: bad report rejected as expected"
 	yosys -q -p "read_verilog -DCLEAN tests/cases/timing/hold_violation.v; synth_ecp5 -top hold_violation -json $(HOLD_CASE)/clean.json"
-	$(NEXTPNR) --json $(HOLD_CASE)/clean.json --lpf tests/cases/timing/hold_violation.lpf --log $(HOLD_CASE)/clean.log > /dev/null 2>&1
+	$(NEXTPNR) --json $(HOLD_CASE)/clean.json --lpf tests/cases/timing/hold_violation.lpf --log $(HOLD_CASE)/clean.log \
+	  --report $(HOLD_CASE)/clean_report.json --detailed-timing-report --write $(HOLD_CASE)/clean_routed.json > /dev/null 2>&1
 	$(PYTHON) flow/check_timing.py --hold $(HOLD_CASE)/clean.log
+	$(PYTHON) flow/path_report.py $(HOLD_CASE)/clean_report.json $(HOLD_CASE)/clean_routed.json
+	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); \
+	  [figures.update(constraint=5000.0) for figures in report['fmax'].values()]; json.dump(report, open(sys.argv[2], 'w'))" \
+	  $(HOLD_CASE)/clean_report.json $(HOLD_CASE)/fast_report.json
+	@$(PYTHON) flow/path_report.py $(HOLD_CASE)/fast_report.json $(HOLD_CASE)/clean_routed.json > $(HOLD_CASE)/fast_paths.txt; \
+	  test $$? -eq 1 || { echo "timing-test: path report passed a 5 GHz clock"; exit 1; }
+	@grep -q "^failing endpoints in all clocks: [1-9]" $(HOLD_CASE)/fast_paths.txt || { cat $(HOLD_CASE)/fast_paths.txt; exit 1; }
+	$(PYTHON) -c "import json, sys; report = json.load(open(sys.argv[1])); del report['detailed_net_timings']; \
+	  json.dump(report, open(sys.argv[2], 'w'))" $(HOLD_CASE)/clean_report.json $(HOLD_CASE)/bare_report.json
+	@$(PYTHON) flow/path_report.py $(HOLD_CASE)/bare_report.json $(HOLD_CASE)/clean_routed.json 2> $(HOLD_CASE)/bare_paths.txt; \
+	  test $$? -eq 2 || { echo "timing-test: path report ran without net timings"; exit 1; }
+	@echo "timing-test: path report rejected a 5 GHz clock and a report without net timings"
 	yosys -q -p "read_verilog tests/cases/timing/hold_violation.v; synth_ecp5 -top hold_violation -json $(HOLD_CASE)/violation.json"
 	@if $(NEXTPNR) --json $(HOLD_CASE)/violation.json --lpf tests/cases/timing/hold_violation.lpf \
 	  --log $(HOLD_CASE)/violation.log > /dev/null 2>&1; then echo "timing-test: nextpnr passed the hold case"; exit 1; fi

@@ -113,7 +113,7 @@ build. The runs below were made with the same commands as above (`--placer stati
 | 15 | 306a5db, vote spill in | not routed | | | 81,597 TRELLIS_COMB, 97 percent: the router still had 77,505 overused wires after 105 minutes and was stopped | the maps and sorters cut by 25 percent (7aa16d9) |
 | 16 | 7aa16d9, seed 1 | 64.08 MHz, fail | 101.44 MHz, fail | 164.42 MHz | one pair unit's phase register drives the phase nets of the map sectors across the device (4.3 and 5.7 ns routes), and one port stage's address feeds the always-on, board and flash decoders: Yosys merged the sixteen pair-unit and four sector phase copies and the four port stages, because a keep on a register keeps its wire, not its cell | keep on their processes (commit after 7aa16d9, run 18) |
 | 17 | 7aa16d9, seed 2 | 67.46 MHz, fail | 113.73 MHz, fail | 165.73 MHz | the same two paths | the same |
-| 18 | 2baf41b, seed 1 | not known | | | 69,821 TRELLIS_COMB (83 percent); the router had 22,618 overused wires after 20 minutes when the work landed, and the run was not finished | |
+| 18 | 2baf41b, seed 1 | 112.66 MHz, fail | 118.11 MHz, fail | 163.19 MHz | 69,821 TRELLIS_COMB (83.5 percent). The timing-driven router2 did not converge (390 to 1,029 overused wires from iteration 70 to 118); router1 routed the saved placement in 29 minutes but without the clock constraints, which a reloaded placement loses, so its figures are from a router that was not timing-driven. Worst paths: the sector sorter's key compare, whose carry chain starts at the phase-dependent tie bit, into its counts (core, 8.88 ns); the flash command decode from the port stage into the transfer registers (Ethernet, 8.47 ns); the handshake's take into the right scan sequencer (right word, 7.48 ns). Short adders and constant compares took 17,782 slice halves in carry chains, 5,310 of them added at packing | tie bit after the compare; flash command started one cycle after its decode; right-side restart and clear registered; adders and compares up to 8 bits and constant compares in LUTs (run 19) |
 
 Run 14, `flow/check_timing.py`:
 
@@ -156,3 +156,22 @@ of appearance): sector 0 (dark red), 1 (yellow), 2 (orange) and 3 (magenta) fill
 the pair lookup (teal) lies between them and the links, the register engine (blue), the readout
 (purple) and the Ethernet MAC (cyan) the upper middle, the left links (green) along the top and the
 right links (pink) at the upper right.
+
+## PLL build of the complete image
+
+The PLL build (EDGE_SOURCE = "PLL", now `make board-pnr BOARD_EDGE=PLL`) was synthesized and placed
+and routed once on design 58b7c12 with the commands of `make board-pnr` at that commit, seed 1,
+before the fixes of run 19 (20 minutes of routing). It
+packed to 69,605 TRELLIS_COMB (83 percent) and met every clock but the core, whose worst path was the
+sector sorter's count path of run 18 (9.12 ns, 6.49 ns of it routing). `flow/check_plls.py` passes
+for its four PLLs, and nextpnr reports no hold violation.
+
+    core             120.25 MHz  Fmax   109.65 MHz  MISSED
+    right word       120.25 MHz  Fmax   138.05 MHz  met
+    Ethernet         125.00 MHz  Fmax   129.45 MHz  met
+    SRAM             133.33 MHz  Fmax   159.24 MHz  met
+    always-on         25.00 MHz  Fmax   109.81 MHz  met
+    RGMII receive    125.00 MHz  Fmax   179.18 MHz  met
+    experiment        40.08 MHz  Fmax   513.87 MHz  met
+
+The picture `placement_run18_pll.png` colours its cells by unit.
