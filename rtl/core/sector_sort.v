@@ -147,7 +147,7 @@ module sector_sort #(
 
     always @* begin : banks
         integer b, p, q, c, offset;
-        reg live, after, less;
+        reg live, after, less, lower, equal;
         turn_ahead  = {N*4{1'b0}};
         entry_ahead = {N*4{1'b0}};
         for (b = 0; b < NBANK; b = b + 1)
@@ -163,8 +163,11 @@ module sector_sort #(
                     end
                 end
                 // A wrapped rotating entry has the lower slot, so it also
-                // goes first on an equal key.
-                less = {sort_key(turn_word[12*q +: 12]), 1'b0} < {sort_key(entry_word[12*p +: 12]), after};
+                // goes first on an equal key. The phase enters after the
+                // compare, not at the bottom of its carry chain.
+                lower = sort_key(turn_word[12*q +: 12]) < sort_key(entry_word[12*p +: 12]);
+                equal = turn_word[12*q +: 12] == entry_word[12*p +: 12];
+                less  = lower || (equal && after);
                 turn_ahead[4*p + b]  = live && turn_valid[q] && less;
                 entry_ahead[4*p + b] = live && entry_valid[p] && !less;
             end

@@ -91,6 +91,14 @@ module flash_top #(
     reg  [1:0]  transfer  = TRANSFER_POLL;
     wire        busy      = state != STATE_IDLE;
 
+    // An accepted command starts the transfer one cycle later, so the
+    // register decode does not reach the transfer registers in one cycle.
+    // The pending cycle counts as busy.
+    reg         command_go      = 1'b0;
+    reg  [2:0]  go_code         = COMMAND_NONE;
+    reg  [23:0] go_address      = 24'd0;
+    wire        active          = busy || command_go;
+
     // Protection covers every byte a command can touch: the whole page for a
     // program, which wraps inside its page, and the whole 4 KiB sector for an
     // erase, so an erase anywhere in 0xFFF000..0xFFFFFF is refused too.
@@ -104,21 +112,22 @@ module flash_top #(
                                     ((command_code == COMMAND_PROGRAM && protected_page) ||
                                      (command_code == COMMAND_ERASE   && protected_sector));
 
-    assign      reload_ready      = !rst_eth && !busy && !reload_active;
+    assign      reload_ready      = !rst_eth && !active && !reload_active;
     wire        reload_take       = reload_request && reload_ready;
 
     wire        command_write     = access_start && at_command && fl_reg_write;
-    wire        command_blocked   = busy || reload_active || reload_take;
+    wire        command_blocked   = active || reload_active || reload_take;
     wire        command_start     = command_write && !command_blocked && command_valid &&
                                     !refused_protected;
 
-    wire        buffer_in_use     = busy && (operation == COMMAND_READ ||
+    wire        buffer_in_use     = command_go && (go_code == COMMAND_READ || go_code == COMMAND_PROGRAM) ||
+                                    busy && (operation == COMMAND_READ ||
                                              operation == COMMAND_PROGRAM);
     wire        buffer_request    = access_start && at_buffer;
     wire        register_buffer_write = buffer_request && fl_reg_write && !buffer_in_use;
 
     wire [31:0] status_word       = {16'd0, flash_register, 4'd0, reload_active, poll_timeout,
-                                     unlocked, busy};
+                                     unlocked, active};
 
     // ------------------------------------------------------------------------
     // Register access
@@ -191,6 +200,14 @@ module flash_top #(
     end
 
     assign fl_reg_in_reset = rst_eth;
+
+    always @(posedge clk_eth) begin
+        command_go <= !rst_eth && command_start;
+        if (command_start) begin
+            go_code    <= command_code;
+            go_address <= flash_address;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Transfer setup
@@ -271,11 +288,11 @@ module flash_top #(
 
             case (state)
                 STATE_IDLE:
-                    if (command_start) begin
-                        operation       <= command_code;
-                        command_address <= flash_address;
-                        transfer        <= (command_code == COMMAND_PROGRAM ||
-                                            command_code == COMMAND_ERASE) ?
+                    if (command_go) begin
+                        operation       <= go_code;
+                        command_address <= go_address;
+                        transfer        <= (go_code == COMMAND_PROGRAM ||
+                                            go_code == COMMAND_ERASE) ?
                                            TRANSFER_ENABLE : TRANSFER_MAIN;
                         poll_cycles     <= {POLL_WIDTH{1'b0}};
                         poll_timeout    <= 1'b0;

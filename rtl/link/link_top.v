@@ -221,6 +221,15 @@ module link_top #(
         if (control_take)
             right_offset <= control_word[24:13];
 
+    // Restart and clear reach the right side one cycle after the take, so
+    // the handshake's take is not in the scan and counter logic
+    reg  [12:0] right_command;
+
+    initial right_command = 13'd0;
+
+    always @(posedge right_clk)
+        right_command <= (control_take & ~right_rst) ? control_word[12:0] : 13'd0;
+
     link_flush flush (
         .core_clk       (clk),
         .core_rst       (rst),
@@ -386,7 +395,7 @@ module link_top #(
         .clk             (right_clk),
         .rst             (right_rst),
         .need            (lane_need[23:12]),
-        .restart         (control_take ? control_word[11:0] : 12'd0),
+        .restart         (right_command[11:0]),
         .strobes         (lane_strobe[23:12]),
         .words           (lane_word[287:144]),
         .crossings       (lane_crossing[287:144]),
@@ -416,9 +425,9 @@ module link_top #(
                 .sclk            (SIDE ? right_clk : clk),
                 .phy_rst         (SIDE ? right_phy_rst : left_phy_rst),
                 .rst             (SIDE ? right_rst : rst),
-                .restart         (SIDE ? control_take & control_word[i % 12] :
+                .restart         (SIDE ? right_command[i % 12] :
                                          host_ok & host_restart[i] | offset_changed),
-                .counter_clear   (SIDE ? control_take & control_word[12] : host_clear),
+                .counter_clear   (SIDE ? right_command[12] : host_clear),
                 .tick            (SIDE ? right_tick : left_tick),
                 .select          (select[i]),
                 .delay_load_n    (scan_load_n[SIDE]),
