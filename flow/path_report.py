@@ -89,8 +89,8 @@ def start_of(cells, driver, name, port):
 
 
 def unit_of(name):
-    parts = re.sub(r"\[\d+\]", "[]", name).split(".")
-    return ".".join(parts[:UNIT_DEPTH]) if len(parts) > 1 else "top"
+    parts = re.sub(r"\[\d+\]", "[]", name).split(".")[:-1]
+    return ".".join(parts[:UNIT_DEPTH]) if parts else "top"
 
 
 # ============================================================================
@@ -102,6 +102,7 @@ def main():
     parser.add_argument("report", help="nextpnr --report JSON written with --detailed-timing-report")
     parser.add_argument("design", help="nextpnr --write JSON of the same run")
     parser.add_argument("--paths", type=int, default=2, help="endpoints printed per pair of units")
+    parser.add_argument("--margin", type=float, default=0.0, help="list endpoints this fraction short of each period too")
     args = parser.parse_args()
 
     with open(args.report) as handle:
@@ -133,6 +134,8 @@ def main():
     failing_total = 0
     for clock, pins in sorted(arrivals.items()):
         period = periods.get(clock)
+        if period is not None:
+            period *= 1.0 - args.margin
         if period is None:
             print(f"{clock:48s} not constrained, {len(pins)} endpoints")
             continue

@@ -90,8 +90,13 @@ module map_engine #(
     // ------------------------------------------------------------------------
 
     // The held list is valid in phases 0 to 2, and group g is related in
-    // the cycle of phase g.
-    wire [1:0] relate_group = phase;
+    // the cycle of phase g. Each engine keeps its own copy of the group,
+    // loaded one cycle ahead, because the lanes' source select is the
+    // widest fan-out of the phase.
+    reg  [1:0] relate_group;
+
+    (* keep *) always @(posedge clk)
+        relate_group <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
 
     // ========================================================================
     // Relate: each lane's source against every vote

@@ -21,6 +21,13 @@ module sector_sort #(
     output reg               sector_over
 );
 
+    // Phase copy of the sorter, one cycle ahead of use, kept apart from the
+    // copies of the other units
+    reg  [1:0] sort_phase;
+
+    (* keep *) always @(posedge clk)
+        sort_phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+
     // Only the slots in USED are sorted. A slot outside it must never be
     // valid, which holds for the slots a map unit leaves empty.
     function integer count_used;
@@ -111,7 +118,7 @@ module sector_sort #(
             entry_valid <= {N{1'b0}};
             turn_valid  <= {N{1'b0}};
             held_valid  <= {N{1'b0}};
-        end else if (phase == 2'd2) begin
+        end else if (sort_phase == 2'd2) begin
             for (m = 0; m < N; m = m + 1) begin
                 entry_valid[m] <= survivor_valid[slot_of(m)];
                 turn_valid[m]  <= survivor_valid[slot_of((m + 1) % N)];
@@ -124,7 +131,7 @@ module sector_sort #(
 
     always @(posedge clk) begin : load_word
         integer m;
-        if (phase == 2'd2) begin
+        if (sort_phase == 2'd2) begin
             for (m = 0; m < N; m = m + 1) begin
                 entry_word[12*m +: 12] <= survivor_word(slot_of(m));
                 turn_word[12*m +: 12]  <= survivor_word(slot_of((m + 1) % N));
@@ -145,37 +152,46 @@ module sector_sort #(
     reg  [N*4-1:0]  entry_ahead;
     reg  [N-1:0]    pair_ahead;
 
+    // Bank flags of the next cycle, registered from the phase so that the
+    // compares start from local registers and not from the phase copy
+    reg  [NBANK*N-1:0]  bank_after;
+    reg  [NBANK-1:0]    bank_live;
+
+    always @(posedge clk) begin : bank_flags
+        integer b, p, c, offset;
+        reg [1:0] next;
+        next = (sort_phase == 2'd2) ? 2'd0 : sort_phase + 2'd1;
+        for (b = 0; b < NBANK; b = b + 1)
+            for (c = 0; c < 3; c = c + 1)
+                if (next == c[1:0]) begin
+                    offset       = 3 * b + c + 1;
+                    bank_live[b] <= offset <= HALF;
+                    for (p = 0; p < N; p = p + 1)
+                        bank_after[N*b + p] <= p + offset >= N;
+                end
+    end
+
     always @* begin : banks
-        integer b, p, q, c, offset;
-        reg live, after, less, lower, equal;
+        integer b, p, q;
+        reg live, after, less;
         turn_ahead  = {N*4{1'b0}};
         entry_ahead = {N*4{1'b0}};
         for (b = 0; b < NBANK; b = b + 1)
             for (p = 0; p < N; p = p + 1) begin
                 q     = (p + 3 * b) % N;
-                live  = 1'b0;
-                after = 1'b0;
-                for (c = 0; c < 3; c = c + 1) begin
-                    offset = 3 * b + c + 1;
-                    if (phase == c[1:0]) begin
-                        live  = offset <= HALF;
-                        after = p + offset >= N;
-                    end
-                end
+                live  = bank_live[b];
+                after = bank_after[N*b + p];
                 // A wrapped rotating entry has the lower slot, so it also
-                // goes first on an equal key. The phase enters after the
-                // compare, not at the bottom of its carry chain.
-                lower = sort_key(turn_word[12*q +: 12]) < sort_key(entry_word[12*p +: 12]);
-                equal = turn_word[12*q +: 12] == entry_word[12*p +: 12];
-                less  = lower || (equal && after);
+                // goes first on an equal key.
+                less = {sort_key(turn_word[12*q +: 12]), 1'b0} < {sort_key(entry_word[12*p +: 12]), after};
                 turn_ahead[4*p + b]  = live && turn_valid[q] && less;
                 entry_ahead[4*p + b] = live && entry_valid[p] && !less;
             end
         pair_ahead = {N{1'b0}};
         for (p = 0; p < PAIRED; p = p + 1) begin
             less = sort_key(entry_word[12*(p + PAIRED) +: 12]) < sort_key(entry_word[12*p +: 12]);
-            pair_ahead[p]          = phase == 2'd0 && entry_valid[p + PAIRED] && less;
-            pair_ahead[p + PAIRED] = phase == 2'd0 && entry_valid[p] && !less;
+            pair_ahead[p]          = sort_phase == 2'd0 && entry_valid[p + PAIRED] && less;
+            pair_ahead[p + PAIRED] = sort_phase == 2'd0 && entry_valid[p] && !less;
         end
     end
 
@@ -193,14 +209,14 @@ module sector_sort #(
         reg [3:0] bits, start;
         for (p = 0; p < N; p = p + 1) begin
             bits = turn_ahead[4*p +: 4];
-            start = (phase == 2'd0) ? 4'd0 : entry_count[4*p +: 4];
+            start = (sort_phase == 2'd0) ? 4'd0 : entry_count[4*p +: 4];
             entry_count[4*p +: 4] <= merge(merge(start, tally4(bits)), {3'b0, pair_ahead[p]});
         end
         for (q = 0; q < N; q = q + 1) begin
             bits = 4'b0;
             for (b = 0; b < NBANK; b = b + 1)
                 bits[b] = entry_ahead[4*(((q + 1) % N + N - (3 * b) % N) % N) + b];
-            start = (phase == 2'd0) ? 4'd0 : turn_count[4*((q + 1) % N) +: 4];
+            start = (sort_phase == 2'd0) ? 4'd0 : turn_count[4*((q + 1) % N) +: 4];
             turn_count[4*q +: 4] <= merge(start, tally4(bits));
         end
     end
@@ -245,7 +261,7 @@ module sector_sort #(
             cand_col    <= {4*5{1'b0}};
             cand_curv   <= {4*6{1'b0}};
             sector_over <= 1'b0;
-        end else if (phase == 2'd0) begin
+        end else if (sort_phase == 2'd0) begin
             for (k = 0; k < 4; k = k + 1) begin
                 cand_valid[k]       <= chosen_valid[k];
                 cand_q4[k]          <= chosen[12*k+11];

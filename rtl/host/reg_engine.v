@@ -785,23 +785,27 @@ module reg_engine #(
     // ------------------------------------------------------------------------
     // Queue
     // ------------------------------------------------------------------------
+    // A decision is pushed only while the queue has room, so commit_copied
+    // alone can choose the pushed job, and the count stays out of the wide
+    // job select. The jobs need no reset because the count has one.
     wire                push     = commit_push | decide_job;
-    wire [JOB_BITS-1:0] push_job = commit_push ? commit_job_word : decide_job_word;
+    wire [JOB_BITS-1:0] push_job = commit_copied ? commit_job_word : decide_job_word;
 
-    always @(posedge clk)
+    always @(posedge clk) begin
+        if (queue_pop)
+            queue_job[0] <= queue_job[1];
+        if (push) begin
+            if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop))
+                queue_job[0] <= push_job;
+            else
+                queue_job[1] <= push_job;
+        end
+
         if (rst)
             queue_count <= 2'd0;
-        else begin
-            if (queue_pop)
-                queue_job[0] <= queue_job[1];
-            if (push) begin
-                if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop))
-                    queue_job[0] <= push_job;
-                else
-                    queue_job[1] <= push_job;
-            end
+        else
             queue_count <= queue_count + {1'b0, push} - {1'b0, queue_pop};
-        end
+    end
 
     // ========================================================================
     // Transmit

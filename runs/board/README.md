@@ -114,6 +114,7 @@ build. The runs below were made with the same commands as above (`--placer stati
 | 16 | 7aa16d9, seed 1 | 64.08 MHz, fail | 101.44 MHz, fail | 164.42 MHz | one pair unit's phase register drives the phase nets of the map sectors across the device (4.3 and 5.7 ns routes), and one port stage's address feeds the always-on, board and flash decoders: Yosys merged the sixteen pair-unit and four sector phase copies and the four port stages, because a keep on a register keeps its wire, not its cell | keep on their processes (commit after 7aa16d9, run 18) |
 | 17 | 7aa16d9, seed 2 | 67.46 MHz, fail | 113.73 MHz, fail | 165.73 MHz | the same two paths | the same |
 | 18 | 2baf41b, seed 1 | 112.66 MHz, fail | 118.11 MHz, fail | 163.19 MHz | 69,821 TRELLIS_COMB (83.5 percent). The timing-driven router2 did not converge (390 to 1,029 overused wires from iteration 70 to 118); router1 routed the saved placement in 29 minutes but without the clock constraints, which a reloaded placement loses, so its figures are from a router that was not timing-driven. Worst paths: the sector sorter's key compare, whose carry chain starts at the phase-dependent tie bit, into its counts (core, 8.88 ns); the flash command decode from the port stage into the transfer registers (Ethernet, 8.47 ns); the handshake's take into the right scan sequencer (right word, 7.48 ns). Short adders and constant compares took 17,782 slice halves in carry chains, 5,310 of them added at packing | tie bit after the compare; flash command started one cycle after its decode; right-side restart and clear registered; adders and compares up to 8 bits and constant compares in LUTs (run 19) |
+| 19 | 04fa6cb, seeds 1 and 2 | seed 1 110.68 MHz, fail; seed 2 120.50 MHz, met | seed 1 120.19 MHz, fail; seed 2 127.34 MHz, met | 160.26 and 155.69 MHz | 66,081 TRELLIS_COMB (79.0 percent); about 26 minutes of placement and 20 of routing per seed. Seed 2 meets every clock. Seed 1 fails three core endpoints, the sector phase copy into the side engine's relate registers (9.04 ns), and 17 Ethernet endpoints, the register engine's queue count through the wide job select into the queue (8.32 ns) | a group register in each map engine and a phase copy in each sorter, kept apart; the queue's job select from the commit flag alone and its jobs without reset (run 20) |
 
 Run 14, `flow/check_timing.py`:
 
@@ -156,6 +157,28 @@ of appearance): sector 0 (dark red), 1 (yellow), 2 (orange) and 3 (magenta) fill
 the pair lookup (teal) lies between them and the links, the register engine (blue), the readout
 (purple) and the Ethernet MAC (cyan) the upper middle, the left links (green) along the top and the
 right links (pink) at the upper right.
+
+Run 19 is the first integrated run with every clock met, on seed 2 only, with 0.2 percent of margin
+in the core. `flow/path_report.py` lists every failing endpoint of a run from nextpnr's detailed
+report. Within 8 percent of the core period it finds the same few groups on both seeds: the sector
+phase copy into the map engines' relate registers (row_near and col_near, about 100 endpoints), the
+held vote list into the same registers, and the sorter's counts, so one phase copy per sector serves
+too many cells. In the Ethernet clock it finds the register engine's queue and the reset fan-out
+into its enables. `flow/check_timing.py` on seed 2:
+
+    core             120.25 MHz  Fmax   120.50 MHz  met
+    right word       120.25 MHz  Fmax   129.03 MHz  met
+    Ethernet         125.00 MHz  Fmax   127.34 MHz  met
+    SRAM             133.33 MHz  Fmax   155.69 MHz  met
+    always-on         25.00 MHz  Fmax   138.83 MHz  met
+    RGMII receive    125.00 MHz  Fmax   183.92 MHz  met
+    experiment        40.08 MHz  Fmax   711.24 MHz  met
+    hold: no violation in the post-route analysis
+
+Its worst core path runs from sector 3's phase copy through the main engine's source select into a
+row_near register (8.30 ns, 6.64 ns of it routing). The 35-bin image of the same design packs to
+66,857 TRELLIS_COMB (79.9 percent, `make board-pack BOARD_NCURV=35`). The picture
+`placement_run19.png` shows seed 2.
 
 ## PLL build of the complete image
 
