@@ -1140,6 +1140,16 @@ dividers and the core keep running, so the output lanes and the forwarded clock 
 gap, every frame carries board_valid = 0 from the crossing in which the core sees the level fall,
 and the register bridge stays open.
 
+The fast-command link is dead during the loss, so its receiver unlocks and searches the rotation.
+The output framer keeps the rotation of the receiver's last alignment through the search and takes
+a new one only when the receiver aligns again, so every forwarded clock period stays one crossing
+through the loss. An alignment can move the word boundary of the lanes, through the rotation and
+through the crossing phase, up to three cycles apart. The forwarded clock then ends its high half,
+stays low until the boundary has held for three cycles and resumes with a whole word at the new
+boundary. That gives one period of 16 to 47 bit periods (1.33 to 3.92 crossings) and no short
+pulse, while board_valid is 0. After a core reset the forwarded clock resumes in the same way, so
+the relock's realignment and the restart after the switch back leave no short pulse either.
+
 In the PLL build, and in both builds on a lost edge lock, the controller asserts the edge PLL reset
 and the core reset at once, closes the bridge, clears board_valid and counts a loss of the clock.
 Two cycles into PLL_RESET it selects the local reference. The board then relocks on the local

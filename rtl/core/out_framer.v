@@ -151,35 +151,99 @@ module out_framer #(
     // ------------------------------------------------------------------------
     // Each lane is delayed by the rotation in bits, so the frame keeps its bit
     // position relative to the fast-command frame after any divider phase.
-    // Only a core reset clears the history, so a resync keeps the forwarded
-    // clock whole.
-    reg  [3:0]  group   [0:6];
-    reg  [11:0] history [0:6];
-    wire [15:0] window  [0:6];
+    // Only a core reset clears the history, so a resync keeps the lanes
+    // whole.
+    reg  [3:0]  group   [0:5];
+    reg  [11:0] history [0:5];
+    wire [15:0] window  [0:5];
     integer     lane;
 
     always @* begin
         for (lane = 0; lane < 6; lane = lane + 1)
             group[lane] = frame[71 - 12*lane - 4*phase -: 4];
-        group[6] = (phase == 2'd0) ? 4'b1111 : (phase == 2'd1) ? 4'b1100 : 4'b0000;
     end
 
     genvar index;
     generate
-        for (index = 0; index < 7; index = index + 1) begin : shift
+        for (index = 0; index < 6; index = index + 1) begin : shift
             assign window[index] = {history[index], group[index]};
 
             always @(posedge clk)
                 history[index] <= rst ? 12'd0 : {history[index][7:0], group[index]};
-        end
 
-        for (index = 0; index < 6; index = index + 1) begin : pick
             always @(posedge clk)
                 lane_bits[4*index +: 4] <= rst ? 4'd0 : window[index][rotation +: 4];
         end
     endgenerate
 
-    always @(posedge clk)
-        clock_bits <= rst ? 4'd0 : window[6][rotation +: 4];
+    // ------------------------------------------------------------------------
+    // Forwarded clock
+    // ------------------------------------------------------------------------
+    // The clock lane is drawn from the bit at which the lanes' words start in
+    // a frame of three cycles, so in steady state it equals the lanes' word
+    // pattern delayed by the rotation. An alignment of the fast-command
+    // receiver can move that start twice, through the rotation and then the
+    // crossing phase, up to three cycles apart. The lane then ends its high
+    // half, stays low until the start has held for three cycles and resumes
+    // with a whole word, which gives one long period and no short pulse. A
+    // core reset resumes the same way.
+    function [3:0] clock_pattern;
+        input [1:0] cycle;
+        input [3:0] start;
+        reg   [11:0] word;
+        begin
+            word          = (12'hFC0 >> start) | (12'hFC0 << (12 - start));
+            clock_pattern = word[11 - 4*cycle -: 4];
+        end
+    endfunction
+
+    reg  [1:0]  frame_cycle = 2'd0;
+    reg  [3:0]  target      = 4'd0;
+    reg  [3:0]  last_target = 4'd0;
+    reg  [1:0]  held_cycles = 2'd0;
+    reg  [3:0]  clock_start = 4'd0;
+    reg         clock_quiet = 1'b1;
+
+    // Start registered one cycle late, constant in steady state
+    wire [1:0]  word_cycle  = (frame_cycle >= phase) ? frame_cycle - phase : frame_cycle + 2'd3 - phase;
+    wire [4:0]  target_sum  = {1'b0, word_cycle, 2'b00} + {1'b0, rotation};
+    wire        settled     = (held_cycles >= 2'd2) && (target == last_target);
+    wire [3:0]  running     = clock_pattern(frame_cycle, clock_start);
+    wire [3:0]  resumed     = clock_pattern(frame_cycle, target);
+    wire [3:0]  ending;
+
+    // High bits that continue the high half already on the lane
+    assign ending[3] = running[3] & clock_bits[0];
+    assign ending[2] = running[2] & ending[3];
+    assign ending[1] = running[1] & ending[2];
+    assign ending[0] = running[0] & ending[1];
+
+    always @(posedge clk) begin
+        frame_cycle <= (frame_cycle == 2'd2) ? 2'd0 : frame_cycle + 2'd1;
+        target      <= (target_sum >= 5'd12) ? target_sum[3:0] - 4'd12 : target_sum[3:0];
+        last_target <= target;
+        if (target != last_target)
+            held_cycles <= 2'd0;
+        else if (held_cycles != 2'd3)
+            held_cycles <= held_cycles + 2'd1;
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            clock_quiet <= 1'b1;
+            clock_bits  <= 4'd0;
+        end else if (clock_quiet) begin
+            if (settled && frame_cycle == target[3:2]) begin
+                clock_quiet <= 1'b0;
+                clock_start <= target;
+                clock_bits  <= resumed;
+            end else
+                clock_bits <= ending;
+        end else if (target != clock_start) begin
+            clock_quiet <= 1'b1;
+            clock_bits  <= ending;
+        end else
+            clock_bits <= running;
+    end
 
 endmodule

@@ -48,12 +48,15 @@ module link_fcrx #(
     reg  [7:0]  window;
     reg  [1:0]  misses;
     reg         was_aligned;
+    wire [1:0]  word_offset;
+    reg  [1:0]  held_offset;
 
     initial begin
         lost        = 1'b0;
         window      = 8'd0;
         misses      = 2'd0;
         was_aligned = 1'b0;
+        held_offset = 2'd0;
         commissioned = 1'b0;
         stored_tap   = 7'd0;
         errors       = 16'd0;
@@ -76,7 +79,7 @@ module link_fcrx #(
         .bits     (bits),
         .rotation (rotation),
         .strobe   (word_strobe),
-        .offset   (offset),
+        .offset   (word_offset),
         .word     (word)
     );
 
@@ -157,6 +160,16 @@ module link_fcrx #(
             errors <= errors + 16'd1;
     end
 
+    // Offset of the last alignment
+    // The output framer takes its bit rotation from this offset, so it is
+    // held while the sequencer searches and kept through every reset.
+    // Following the search would shift the output lanes and the forwarded
+    // clock at every rotation under test.
+    always @(posedge clk)
+        if (aligned)
+            held_offset <= word_offset;
+
+    assign offset = aligned ? word_offset : held_offset;
     assign strobe = word_strobe & aligned;
     assign good   = valid;
     assign flags  = data;
