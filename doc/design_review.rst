@@ -323,6 +323,13 @@ failing cases that it still shows are given with it.
        longest period 24,951 ps, and neither the core reset nor the edge clock stop rises (planted
        faults N and O caught). make relock-run at the design's settings: the output stops for
        2.0 ms at the switch back in the external build and 15.0 ms in the PLL build.
+       make board-tb-clockloss checks at the pins that every forwarded clock period from the stop
+       to RUN is one crossing and every word 111111000000, with two exceptions: the stop for the
+       switch back and one period at each alignment of the fast-command receiver. On design
+       6f55b00, 2 of 2,989 periods are off one crossing, the switch-back stop and one of 66,535 ps
+       at the alignment after the relock's core reset. Design 58b7c12, whose framer followed the
+       receiver's rotation search, gave 216 periods outside the exceptions and fails the check, as
+       do an output word moved by 2,079 ps and one corrupted clock word.
    * - C5
      - The register bridge opened only in RUN. The architecture, section 5, reopens it after the
        core restarts, so in fallback and at power-up without the experiment clock the host could
