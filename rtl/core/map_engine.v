@@ -93,10 +93,19 @@ module map_engine #(
     // the cycle of phase g. Each engine keeps its own copy of the group,
     // loaded one cycle ahead, because the lanes' source select is the
     // widest fan-out of the phase.
-    reg  [1:0] relate_group;
+    reg  [1:0]         relate_group;
+    reg  [2*NLANE-1:0] lane_group;
 
     (* keep *) always @(posedge clk)
         relate_group <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+
+    // One more copy per lane, because each lane's source select then feeds
+    // every vote's compare
+    (* keep *) always @(posedge clk) begin : lane_groups
+        integer lane;
+        for (lane = 0; lane < NLANE; lane = lane + 1)
+            lane_group[2*lane +: 2] <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+    end
 
     // ========================================================================
     // Relate: each lane's source against every vote
@@ -150,7 +159,7 @@ module map_engine #(
             relate_col_spill[lane]  = 1'b0;
             relate_curv_spill[lane] = 1'b0;
             for (v = 0; v < 3; v = v + 1)
-                if (relate_group == v[1:0] && lane_source(v, lane) < NSOURCE) begin
+                if (lane_group[2*lane +: 2] == v[1:0] && lane_source(v, lane) < NSOURCE) begin
                     source                   = lane_source(v, lane);
                     relate_valid[lane]       = hold_valid[source];
                     relate_x[6*lane +: 6]    = hold_x[6*source +: 6];

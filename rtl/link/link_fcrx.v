@@ -152,11 +152,19 @@ module link_fcrx #(
         end
     end
 
-    // Bad word counter
+    // Bad word counter, counting a registered event so that the word
+    // decode does not reach the counter's enable
+    reg bad_word;
+
+    initial bad_word = 1'b0;
+
+    always @(posedge clk)
+        bad_word <= word_strobe & aligned & ~valid;
+
     always @(posedge clk) begin
         if (rst | counter_clear)
             errors <= 16'd0;
-        else if (word_strobe & aligned & ~valid & (errors != 16'hffff))
+        else if (bad_word & (errors != 16'hffff))
             errors <= errors + 16'd1;
     end
 
