@@ -115,6 +115,7 @@ build. The runs below were made with the same commands as above (`--placer stati
 | 17 | 7aa16d9, seed 2 | 67.46 MHz, fail | 113.73 MHz, fail | 165.73 MHz | the same two paths | the same |
 | 18 | 2baf41b, seed 1 | 112.66 MHz, fail | 118.11 MHz, fail | 163.19 MHz | 69,821 TRELLIS_COMB (83.5 percent). The timing-driven router2 did not converge (390 to 1,029 overused wires from iteration 70 to 118); router1 routed the saved placement in 29 minutes but without the clock constraints, which a reloaded placement loses, so its figures are from a router that was not timing-driven. Worst paths: the sector sorter's key compare, whose carry chain starts at the phase-dependent tie bit, into its counts (core, 8.88 ns); the flash command decode from the port stage into the transfer registers (Ethernet, 8.47 ns); the handshake's take into the right scan sequencer (right word, 7.48 ns). Short adders and constant compares took 17,782 slice halves in carry chains, 5,310 of them added at packing | tie bit after the compare; flash command started one cycle after its decode; right-side restart and clear registered; adders and compares up to 8 bits and constant compares in LUTs (run 19) |
 | 19 | 04fa6cb, seeds 1 and 2 | seed 1 110.68 MHz, fail; seed 2 120.50 MHz, met | seed 1 120.19 MHz, fail; seed 2 127.34 MHz, met | 160.26 and 155.69 MHz | 66,081 TRELLIS_COMB (79.0 percent); about 26 minutes of placement and 20 of routing per seed. Seed 2 meets every clock. Seed 1 fails three core endpoints, the sector phase copy into the side engine's relate registers (9.04 ns), and 17 Ethernet endpoints, the register engine's queue count through the wide job select into the queue (8.32 ns) | a group register in each map engine and a phase copy in each sorter, kept apart; the queue's job select from the commit flag alone and its jobs without reset (run 20) |
+| 20 | b7c4c20, seeds 1, 2 and 3 | 116.46, 116.73 and 112.17 MHz, fail | 125.33 MHz met, 115.10 and 123.27 MHz fail | 158.93, 158.81 and 164.37 MHz | 65,428 TRELLIS_COMB (78.2 percent). The core fails by 0.02 to 0.60 ns on every placement, at the map engines' relate registers behind the group register and each lane's source select (seeds 1 and 2), and at the fast-command receiver's error counter enable behind the word decode (seed 3). The Ethernet clock fails at the register engine's execute and queue registers and the reset fan-out into them (seed 2) | a group copy per lane; the bad-word event registered before the counter (run 22) |
 
 Run 14, `flow/check_timing.py`:
 
@@ -179,6 +180,14 @@ Its worst core path runs from sector 3's phase copy through the main engine's so
 row_near register (8.30 ns, 6.64 ns of it routing). The 35-bin image of the same design packs to
 66,857 TRELLIS_COMB (79.9 percent, `make board-pack BOARD_NCURV=35`). The picture
 `placement_run19.png` shows seed 2.
+
+Run 20 also placed and routed the PLL build and the 35-bin image at seed 1. The PLL build meets
+every clock but the core, which misses by one endpoint of 0.02 ns (119.98 MHz), a relate register
+of the map engine of sector 2. The 35-bin image packs to 66,279 TRELLIS_COMB (79.2 percent) and
+meets the core at 120.37 MHz, but fails the Ethernet clock at 120.55 MHz: the board register unit's
+forward state into the write enables of the readout registers, and the Ethernet reset into their
+read data. Each run took about 30 minutes of placement and 20 to 25 of routing, with five runs
+side by side. `placement_run20.png` shows seed 1.
 
 ## PLL build of the complete image
 
