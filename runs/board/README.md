@@ -116,6 +116,7 @@ build. The runs below were made with the same commands as above (`--placer stati
 | 18 | 2baf41b, seed 1 | 112.66 MHz, fail | 118.11 MHz, fail | 163.19 MHz | 69,821 TRELLIS_COMB (83.5 percent). The timing-driven router2 did not converge (390 to 1,029 overused wires from iteration 70 to 118); router1 routed the saved placement in 29 minutes but without the clock constraints, which a reloaded placement loses, so its figures are from a router that was not timing-driven. Worst paths: the sector sorter's key compare, whose carry chain starts at the phase-dependent tie bit, into its counts (core, 8.88 ns); the flash command decode from the port stage into the transfer registers (Ethernet, 8.47 ns); the handshake's take into the right scan sequencer (right word, 7.48 ns). Short adders and constant compares took 17,782 slice halves in carry chains, 5,310 of them added at packing | tie bit after the compare; flash command started one cycle after its decode; right-side restart and clear registered; adders and compares up to 8 bits and constant compares in LUTs (run 19) |
 | 19 | 04fa6cb, seeds 1 and 2 | seed 1 110.68 MHz, fail; seed 2 120.50 MHz, met | seed 1 120.19 MHz, fail; seed 2 127.34 MHz, met | 160.26 and 155.69 MHz | 66,081 TRELLIS_COMB (79.0 percent); about 26 minutes of placement and 20 of routing per seed. Seed 2 meets every clock. Seed 1 fails three core endpoints, the sector phase copy into the side engine's relate registers (9.04 ns), and 17 Ethernet endpoints, the register engine's queue count through the wide job select into the queue (8.32 ns) | a group register in each map engine and a phase copy in each sorter, kept apart; the queue's job select from the commit flag alone and its jobs without reset (run 20) |
 | 20 | b7c4c20, seeds 1, 2 and 3 | 116.46, 116.73 and 112.17 MHz, fail | 125.33 MHz met, 115.10 and 123.27 MHz fail | 158.93, 158.81 and 164.37 MHz | 65,428 TRELLIS_COMB (78.2 percent). The core fails by 0.02 to 0.60 ns on every placement, at the map engines' relate registers behind the group register and each lane's source select (seeds 1 and 2), and at the fast-command receiver's error counter enable behind the word decode (seed 3). The Ethernet clock fails at the register engine's execute and queue registers and the reset fan-out into them (seed 2) | a group copy per lane; the bad-word event registered before the counter (run 22) |
+| 21 | 6f55b00 (forwarded clock change), seeds 1 and 2 | 112.13 and 116.47 MHz, fail | 130.86 MHz met, 120.67 MHz fail | 153.87 and 152.84 MHz | 65,473 TRELLIS_COMB (78.3 percent), run beside run 20 on the commit before its fixes. Seed 1 fails only 19 core endpoints, the fast-command receiver's error counter enable behind the word decode (8.92 ns), fixed in fb25a19. Seed 2 fails one core endpoint, the timing unit's phase into the pair units' swap register reset (8.59 ns), and seven Ethernet endpoints, the Ethernet reset into the bridge timer (8.29 ns). The PLL build fails the core at 115.19 MHz at the truncation counters' accumulator | run 22 |
 
 Run 14, `flow/check_timing.py`:
 
