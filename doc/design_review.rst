@@ -116,9 +116,10 @@ The findings on the architecture are listed in the following table.
      - The one-sector probe projects the 35-bin image at 40,750 LUT4, 48.7 percent of the device,
        with the other units at their estimates (specification, section 4.9). make board-pack packs
        the complete image of design 58b7c12 to 69,821 TRELLIS_COMB at 32 bins (83.5 percent) and,
-       with BOARD_NCURV=35, to 72,391 (86.6 percent), above the 80 percent ceiling, which stays
-       open under S3. runs/board records the utilization of every full-size run. The 35-bin image
-       of the complete design has not been placed and routed.
+       with BOARD_NCURV=35, to 72,391 (86.6 percent), above the 80 percent ceiling. With short
+       arithmetic in LUTs, design b7c4c20 packs to 65,428 (78.2 percent) and 66,279 (79.2
+       percent), within the ceiling (S3). runs/board records the utilization of every full-size
+       run; run 20 placed and routed the 35-bin image once.
    * - R8
      - A sender's crossing label leads the word's arrival by the drift and cable time, for example
        16 crossings. The board read stale slots and released its output 32 crossings after the
@@ -418,13 +419,15 @@ failing cases that it still shows are given with it.
        The spill-aware maps and sorters may take at most 44,900 LUT4 at 35 bins for the image to
        stay within 80 percent.
      - blocks
-     - Open. The first spill map unit took 43,516 LUT4 sites for the four sectors and the board
+     - Met on design b7c4c20. The first spill map unit took 43,516 LUT4 sites for the four sectors and the board
        sorter at 35 bins, and the complete image packed to 97 percent at 32 bins, because the
        host-side units came to about 20,000 against the 15,000 assumed. Own lanes for the votes of
        the sector below and a sorter over the fillable slots with 70 comparators bring the maps and
        sorters to 32,639 at 35 bins. The image packed to 80.0 percent at 32 bins and 83.0 percent at
        35 bins, and to 83.5 percent at 32 bins once the phase copies and port stages that synthesis
-       had merged were kept apart.
+       had merged were kept apart. Adders and compares of up to 8 bits and compares with a constant
+       in LUTs bring design b7c4c20 to 78.2 percent at 32 bins and 79.2 percent at 35 bins, within
+       the ceiling.
      - make probe-32 and probe-35, and the utilization of the full-size runs (runs/board).
    * - S4
      - An edge vote in the right guard column with a downward column flag sets column 31, which

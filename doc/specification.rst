@@ -798,10 +798,13 @@ Four sectors and board        31,281           32,639
 ============================  ===============  ===============
 
 The list form without spill (design 2e9ffd4) took 19,669 LUT4 at 32 bins and 20,150 at 35 bins. The
-complete image packs to 66,923 TRELLIS_COMB at 32 bins (80.0 percent of 83,640) and 69,383 at 35
-bins (83.0 percent), so it misses the 80 percent ceiling at 35 bins by 2,471. With the phase copies
-and the register-port stages kept apart in synthesis (commit 2baf41b), the 32-bin image packs to
-69,821 TRELLIS_COMB (83.5 percent). Out of context an
+complete image packed to 66,923 TRELLIS_COMB at 32 bins (80.0 percent of 83,640) and 69,383 at 35
+bins (83.0 percent), and to 69,821 at 32 bins once the phase copies and the register-port stages
+were kept apart in synthesis (commit 2baf41b). A quarter of the slice halves then sat in carry
+chains, 5,310 of them added at packing to bring short chains' carries in and out. Synthesis now
+maps adders and compares of up to 8 bits and compares with a constant to LUTs, and the image packs
+to 65,428 TRELLIS_COMB at 32 bins (78.2 percent) and 66,279 at 35 bins (79.2 percent), within the
+80 percent ceiling (design b7c4c20). Out of context an
 EDGE 2 sector reaches 133.7 MHz at 32 bins and 133.9 MHz at 35 bins (make probe-32 and make
 probe-35, seed 1), about 11 percent above the core clock.
 

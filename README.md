@@ -36,7 +36,8 @@ individual groups are listed in `doc/specification.rst`, section 13.
 | target | what it does |
 |---|---|
 | `make skel-pnr`, `make skel-pll` | place and route of the skeleton, production (external edge clock) and PLL builds |
-| `make board-pnr SEED=n` | full-size place and route of the trigger board, PLL, timing and hold checks |
+| `make board-pnr SEED=n` | full-size place and route of the trigger board (`BOARD_EDGE=PLL` for the PLL build, `BOARD_NCURV=35`), PLL, timing and hold checks, every failing endpoint by unit (`flow/path_report.py`) |
+| `make framer-test` | output framer alone through every move of its word boundary, against section 8.2 of the specification |
 | `make relock-run` | clock loss and relock at the pins at the design's own settings, under Verilator |
 | `make board-tb-long`, `make board-tb-tables-full` | board testbench past orbit wraps at 32 and 35 bins; full table load over Ethernet |
 | `make spy-long` | full 262,144-crossing spy capture through the address wrap, read back word for word |
@@ -63,9 +64,17 @@ Met:
   spy in three capture modes with direct readback; flash controller with golden protection and the reload, and
   the flash image assembler (`doc/interface.rst`, unit documents in `doc/`).
 - Board testbench at the pins under Verilator, every case comparing every crossing's frame and truncation
-  counts with the model (vote spill on): ci 58, errors 50, resets 49, tables 52, readout 69, spy_flash 77,
-  clockloss 87 checks, the stand-in bench 16 and a four-state Icarus run 12 (design b0b3fd1 and later, `tb/board/README.rst`);
-  latency 798,424 ps = 384 bit periods = 32 crossings after reset and after every resync.
+  counts with the model (vote spill on): ci 59, errors 51, resets 50, tables 53, readout 70, spy_flash 78,
+  clockloss 91, clockloss_drift 91, spread_drift 62 and swap_retry 58 checks, the stand-in bench 16 and a
+  four-state Icarus run 12 (CI on c326f28, `tb/board/README.rst`); latency 798,424 ps = 384 bit periods =
+  32 crossings after reset, after every resync and after a clock loss, with links arriving 16 and 17
+  crossings after their label against D = 16 and the fast-command link drifting.
+- Forwarded clock and output lanes keep running through a loss of the experiment clock with every frame
+  flagged invalid: one crossing per period and the word 111111000000 from the stop to RUN, apart from the
+  stop at the switch back and one long period at the alignment (2 of 2,989 periods, `make
+  board-tb-clockloss`, design 6f55b00).
+- Area: the complete image packs to 65,428 TRELLIS_COMB at 32 bins (78.2 percent) and 66,279 at 35 bins
+  (79.2 percent), under the 80 percent ceiling, with 102 DP16KD (design b7c4c20, run 20).
 - Registers, tables and counters over Ethernet: the truncation counters read over Ethernet equal the sums of
   the model's records; tables load over Ethernet and swap at a run boundary in mid-traffic, with the frames on
   both sides equal to the old and new tables (all 16 units outside CI, `make board-tb-tables-full`); a full
@@ -88,7 +97,7 @@ Met:
   replayed against the Python reference and against the RTL engine and bridge (`make host-test`).
 - Hold: nextpnr-ecp5 0.11.1 analyses hold on this device; `flow/check_timing.py` reports it and fails on a
   design built to violate it (`make timing-test`).
-- CI from a clean checkout: 18 minutes 39 seconds, 33 groups (2baf41b, the last RTL change).
+- CI from a clean checkout: 20 minutes 47 seconds, 36 groups (c326f28, run beside six place-and-route runs).
 
 Open: every item of the known issues below.
 
@@ -99,13 +108,12 @@ Open: every item of the known issues below.
    three-of-four fire rule cap any map at 88.6 percent on the acceptance sample (`doc/specification.rst`,
    section 12.5); spill reaches 99.3 percent of that ceiling. Fakes: none on the acceptance sample, 0.454 and
    0.728 per hundred crossings with three and four tracks. `make pymodel-accept` fails on this.
-2. Area and the complete image at full size: with vote spill the image first packed to 81,597 TRELLIS_COMB
-   at 32 bins (97 percent, design 306a5db). Own lanes for the votes of the sector below and a sorter over the
-   fillable slots cut the maps and sorters from 43,516 to 32,639 LUT4 sites at 35 bins (design 7aa16d9);
-   the image packed to 66,923 TRELLIS_COMB at 32 bins (80.0 percent) and 69,383 at 35 bins (83.0 percent).
-   Keeping the phase copies and the port stages apart, which synthesis had merged (2baf41b), brings it to
-   69,821 at 32 bins (83.5 percent), over the 80 percent ceiling; the 35-bin figure was not measured again.
-   The 35-bin image and the PLL build of the complete design are not placed and routed.
+2. Output framer: its unit bench (`make framer-test`, outside CI) fails on two points of section 8.2 of the
+   specification. After a move of the word boundary the clock lane keeps the old boundary for one cycle,
+   because its boundary is registered (4,228 edges off the boundary in 9,072 cases), and moves of 1 to 3
+   bits later through a lower rotation and a phase step of 2 give periods of 13 to 15 bits against the 16
+   that the section states. Both happen only at an alignment, with board_valid = 0. Taking the boundary
+   without the register costs the framer 12 MHz out of context (145.60 to 133.03 MHz).
 3. Timing of the complete image: no run of the integrated image has met every clock. Runs 13 and 14 (map
    before spill) failed core, Ethernet and SRAM paths that were then registered; run 15 (spill, 97 percent)
    did not route; runs 16 and 17 (7aa16d9, 80 percent, seeds 1 and 2) failed the core at 64.08 and 67.46 MHz
@@ -118,11 +126,7 @@ Open: every item of the known issues below.
 4. Relock within 10 ms: the PLL build takes 16.10 ms to valid frames and 17.67 ms to realigned links at the
    data sheet's 15 ms lock. The production build meets it on the measured sweep with an assumed 2 ms
    multiplier lock, and its worst case (every test failing late) is 19.55 ms. board_valid returns about
-   1.5 ms before the links are realigned. During fallback, while the fast-command link is dead, the
-   forwarded clock is irregular against section 8.2 of the specification: bursts of periods of 27,030 or
-   43,664 ps instead of 24,950 about every 2.3 us (204 of 2,307 periods in `make board-tb-clockloss`, all
-   with board_valid = 0), most likely because the output framer follows the fast-command receiver's rotation
-   search. The output stops for 2.0 ms at the switch back (review row C4).
+   1.5 ms before the links are realigned. The output stops for 2.0 ms at the switch back (review row C4).
 5. The edge PLL reference is a fabric LUT, not the DCSC of the architecture: nextpnr 0.11.1 aborts routing a
    DCSC output toward a PLL input.
 6. Not run: the 100 kHz readout run with the real trigger core (it runs the Ethernet-side chain with a
@@ -132,7 +136,7 @@ Open: every item of the known issues below.
 7. External interface budgets rest on assumed figures (PHY, SRAM, flash and ECP5 I/O timing), and nextpnr
    does not time the pins.
 8. The link receivers need at least 8 idle words in 32 to align, learn the sender crossing from a locked lane
-   of the same side, and take 11,567 LUT4 against the plan's 3,600.
+   of the same side, and take 10,626 LUT4 sites against the plan's 3,600 (design b7c4c20).
 9. The testbenches shorten the clock controller's windows, the link sweep, the bridge and host time-outs and
    the flash times (listed in each testbench document); the primitive models' assumptions are listed in
    `sim/ecp5/README.md`.
