@@ -49,7 +49,8 @@ individual groups are listed in `doc/specification.rst`, section 13.
 ## Status
 
 Figures name the commit of the design they were measured on. Records are in `runs/` and in the
-testbench documents.
+testbench documents. The RTL and flow of this commit are those of fb25a19; later commits changed
+documents, run records and a unit bench only.
 
 Met:
 - Pin and bank plan: 160 ports on 195 balls, checked against the Trellis database of LFE5U-85F, CABGA756
@@ -75,6 +76,8 @@ Met:
   board-tb-clockloss`, design 6f55b00).
 - Area: the complete image packs to 65,428 TRELLIS_COMB at 32 bins (78.2 percent) and 66,279 at 35 bins
   (79.2 percent), under the 80 percent ceiling, with 102 DP16KD (design b7c4c20, run 20).
+- Complete production image placed and routed with every clock met and no hold violation on seed 3 of
+  design fb25a19 (run 22, core 120.83 MHz), the design of the current RTL; seed 1 misses (item 3).
 - Registers, tables and counters over Ethernet: the truncation counters read over Ethernet equal the sums of
   the model's records; tables load over Ethernet and swap at a run boundary in mid-traffic, with the frames on
   both sides equal to the old and new tables (all 16 units outside CI, `make board-tb-tables-full`); a full
@@ -114,15 +117,19 @@ Open: every item of the known issues below.
    bits later through a lower rotation and a phase step of 2 give periods of 13 to 15 bits against the 16
    that the section states. Both happen only at an alignment, with board_valid = 0. Taking the boundary
    without the register costs the framer 12 MHz out of context (145.60 to 133.03 MHz).
-3. Timing of the complete image: no run of the integrated image has met every clock. Runs 13 and 14 (map
-   before spill) failed core, Ethernet and SRAM paths that were then registered; run 15 (spill, 97 percent)
-   did not route; runs 16 and 17 (7aa16d9, 80 percent, seeds 1 and 2) failed the core at 64.08 and 67.46 MHz
-   and Ethernet at 101.44 and 113.73 MHz, because Yosys had merged the phase copies and the register-port
-   stages; run 18 keeps them apart and was still routing when this landed, so its result is not known
-   (`runs/board/`). Out of context every new unit meets its clock, with
-   10 to 46 percent margin, not all the third the flow aims at. Clock-crossing delays are listed, not
-   bounded. nextpnr 0.11.1 applies the delay between related clocks with the opposite sign in its hold
-   analysis (upstream pull request 1801) and does not hold-check clocks without a common driver.
+3. Timing of the complete image at seed 1: the production image meets every clock with no hold violation on
+   seed 3 (design fb25a19, run 22: core 120.83 MHz, Ethernet 129.74 MHz) and met it on seed 2 of run 19
+   (design 04fa6cb), but not on seed 1, which the flow commits to. On fb25a19 seed 1 reaches the core at
+   114.10 MHz and Ethernet at 121.45 MHz, seeds 4 and 5 miss the core at 116.74 and 119.46 MHz, and the PLL
+   build misses the core at 119.55 MHz and Ethernet at 123.47 MHz. The 35-bin image (run 20, b7c4c20) met
+   the core at 120.37 MHz and missed Ethernet at 120.55 MHz. Runs 19 to 22 each fixed the paths that
+   `flow/path_report.py` listed (sorter tie bit, flash command decode, right-side restart, phase and group
+   copies in the map engines and sorters, the register queue, the fast-command error counter); the
+   remaining failures move between units from seed to seed, 0.05 to 0.75 ns over, with 6 to 7 ns of
+   routing in the 8.3 ns worst paths at 78 percent utilization (`runs/board/`). No unit has the third of
+   margin that the flow aims at. Clock-crossing delays are listed, not bounded. nextpnr 0.11.1 applies the
+   delay between related clocks with the opposite sign in its hold analysis (upstream pull request 1801)
+   and does not hold-check clocks without a common driver.
 4. Relock within 10 ms: the PLL build takes 16.10 ms to valid frames and 17.67 ms to realigned links at the
    data sheet's 15 ms lock. The production build meets it on the measured sweep with an assumed 2 ms
    multiplier lock, and its worst case (every test failing late) is 19.55 ms. board_valid returns about
@@ -141,5 +148,6 @@ Open: every item of the known issues below.
    the flash times (listed in each testbench document); the primitive models' assumptions are listed in
    `sim/ecp5/README.md`.
 10. The Murphi models cover one reset of each kind, one clock loss, one timeout and two operations.
-11. Release checks not yet run: line coverage, a smoke test of the synthesized netlist, the seeds and the
-    35-bin image of the complete design, and full-length rate runs.
+11. Release checks not yet run: line coverage, a smoke test of the synthesized netlist and full-length rate
+    runs. The seeds were run (1 to 5 on fb25a19, seed 3 meets every clock) and the 35-bin image was placed
+    and routed once on b7c4c20, with the misses of item 3.

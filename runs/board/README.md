@@ -117,6 +117,7 @@ build. The runs below were made with the same commands as above (`--placer stati
 | 19 | 04fa6cb, seeds 1 and 2 | seed 1 110.68 MHz, fail; seed 2 120.50 MHz, met | seed 1 120.19 MHz, fail; seed 2 127.34 MHz, met | 160.26 and 155.69 MHz | 66,081 TRELLIS_COMB (79.0 percent); about 26 minutes of placement and 20 of routing per seed. Seed 2 meets every clock. Seed 1 fails three core endpoints, the sector phase copy into the side engine's relate registers (9.04 ns), and 17 Ethernet endpoints, the register engine's queue count through the wide job select into the queue (8.32 ns) | a group register in each map engine and a phase copy in each sorter, kept apart; the queue's job select from the commit flag alone and its jobs without reset (run 20) |
 | 20 | b7c4c20, seeds 1, 2 and 3 | 116.46, 116.73 and 112.17 MHz, fail | 125.33 MHz met, 115.10 and 123.27 MHz fail | 158.93, 158.81 and 164.37 MHz | 65,428 TRELLIS_COMB (78.2 percent). The core fails by 0.02 to 0.60 ns on every placement, at the map engines' relate registers behind the group register and each lane's source select (seeds 1 and 2), and at the fast-command receiver's error counter enable behind the word decode (seed 3). The Ethernet clock fails at the register engine's execute and queue registers and the reset fan-out into them (seed 2) | a group copy per lane; the bad-word event registered before the counter (run 22) |
 | 21 | 6f55b00 (forwarded clock change), seeds 1 and 2 | 112.13 and 116.47 MHz, fail | 130.86 MHz met, 120.67 MHz fail | 153.87 and 152.84 MHz | 65,473 TRELLIS_COMB (78.3 percent), run beside run 20 on the commit before its fixes. Seed 1 fails only 19 core endpoints, the fast-command receiver's error counter enable behind the word decode (8.92 ns), fixed in fb25a19. Seed 2 fails one core endpoint, the timing unit's phase into the pair units' swap register reset (8.59 ns), and seven Ethernet endpoints, the Ethernet reset into the bridge timer (8.29 ns). The PLL build fails the core at 115.19 MHz at the truncation counters' accumulator | run 22 |
+| 22 | fb25a19, seeds 1 to 5 | seed 3 120.83 MHz, met; seeds 1, 4 and 5 114.10, 116.74 and 119.46 MHz, fail | seed 3 129.74 MHz, met; seed 5 125.87 MHz, met; seeds 1 and 4 121.45 and 116.88 MHz, fail | 139.41 to 166.67 MHz, met | 65,633 TRELLIS_COMB (78.5 percent). Seed 3 meets every clock. The failing endpoints of the other seeds move between units: the held vote list and the timing unit's bx and phase into the map engines, the link buffers and the BC0 error counter (seed 1), the framer's clock boundary (seed 4), one side-engine relate register 0.06 ns over (seed 5), and in the Ethernet clock the bridge's done counter, the engine's record parse and the Ethernet reset (seeds 1 and 4) | none within this work |
 
 Run 14, `flow/check_timing.py`:
 
@@ -189,6 +190,29 @@ meets the core at 120.37 MHz, but fails the Ethernet clock at 120.55 MHz: the bo
 forward state into the write enables of the readout registers, and the Ethernet reset into their
 read data. Each run took about 30 minutes of placement and 20 to 25 of routing, with five runs
 side by side. `placement_run20.png` shows seed 1.
+
+Run 22 is the design of the README's figures. Seed 3 meets every clock with no hold violation,
+`flow/check_timing.py`:
+
+    core             120.25 MHz  Fmax   120.83 MHz  met
+    right word       120.25 MHz  Fmax   136.09 MHz  met
+    Ethernet         125.00 MHz  Fmax   129.74 MHz  met
+    SRAM             133.33 MHz  Fmax   166.67 MHz  met
+    always-on         25.00 MHz  Fmax   147.04 MHz  met
+    RGMII receive    125.00 MHz  Fmax   181.36 MHz  met
+    experiment        40.08 MHz  Fmax   736.38 MHz  met
+    hold: no violation in the post-route analysis
+
+Its worst core path runs from a lane's group copy in sector 3's main engine through the source select
+and a row compare into a row_near register (8.28 ns, 6.62 ns of routing); its worst Ethernet path
+from the register engine's header through the range compare into parse_record (7.71 ns, 5.03 ns of
+routing). It used 65,633 TRELLIS_COMB, 32,472 flip-flops and 102 DP16KD. The PLL build of the same
+design meets every clock but the core (119.55 MHz, two truncation-counter accumulator endpoints
+0.05 ns over) and Ethernet (123.47 MHz, one transmit endpoint). Seed 1 misses the core at 114.10
+MHz and Ethernet at 121.45 MHz. Across runs 19 to 22 the worst paths have 6 to 7 ns of routing in
+8.3 ns, and each fix moved the failures to other paths of 0.05 to 0.75 ns over, so the remaining
+misses come from routing at 78 percent utilization rather than from one structure. The picture
+`placement_run22.png` shows seed 3.
 
 ## PLL build of the complete image
 
