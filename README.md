@@ -100,7 +100,7 @@ Met:
   replayed against the Python reference and against the RTL engine and bridge (`make host-test`).
 - Hold: nextpnr-ecp5 0.11.1 analyses hold on this device; `flow/check_timing.py` reports it and fails on a
   design built to violate it (`make timing-test`).
-- CI from a clean checkout: 20 minutes 47 seconds, 36 groups (c326f28, run beside six place-and-route runs).
+- CI from a clean checkout: 17 minutes 18 seconds, 36 groups (aabbca3, run beside place-and-route runs).
 
 Open: every item of the known issues below.
 
@@ -120,7 +120,8 @@ Open: every item of the known issues below.
 3. Timing of the complete image at seed 1: the production image meets every clock with no hold violation on
    seed 3 (design fb25a19, run 22: core 120.83 MHz, Ethernet 129.74 MHz) and met it on seed 2 of run 19
    (design 04fa6cb), but not on seed 1, which the flow commits to. On fb25a19 seed 1 reaches the core at
-   114.10 MHz and Ethernet at 121.45 MHz, seeds 4 and 5 miss the core at 116.74 and 119.46 MHz, and the PLL
+   114.10 MHz and Ethernet at 121.45 MHz, seeds 2, 4 and 5 miss the core at 118.05, 116.74 and 119.46 MHz
+   (seed 2 also Ethernet at 124.94 MHz), and the PLL
    build misses the core at 119.55 MHz and Ethernet at 123.47 MHz. The 35-bin image (run 20, b7c4c20) met
    the core at 120.37 MHz and missed Ethernet at 120.55 MHz. Runs 19 to 22 each fixed the paths that
    `flow/path_report.py` listed (sorter tie bit, flash command decode, right-side restart, phase and group

@@ -117,7 +117,7 @@ build. The runs below were made with the same commands as above (`--placer stati
 | 19 | 04fa6cb, seeds 1 and 2 | seed 1 110.68 MHz, fail; seed 2 120.50 MHz, met | seed 1 120.19 MHz, fail; seed 2 127.34 MHz, met | 160.26 and 155.69 MHz | 66,081 TRELLIS_COMB (79.0 percent); about 26 minutes of placement and 20 of routing per seed. Seed 2 meets every clock. Seed 1 fails three core endpoints, the sector phase copy into the side engine's relate registers (9.04 ns), and 17 Ethernet endpoints, the register engine's queue count through the wide job select into the queue (8.32 ns) | a group register in each map engine and a phase copy in each sorter, kept apart; the queue's job select from the commit flag alone and its jobs without reset (run 20) |
 | 20 | b7c4c20, seeds 1, 2 and 3 | 116.46, 116.73 and 112.17 MHz, fail | 125.33 MHz met, 115.10 and 123.27 MHz fail | 158.93, 158.81 and 164.37 MHz | 65,428 TRELLIS_COMB (78.2 percent). The core fails by 0.02 to 0.60 ns on every placement, at the map engines' relate registers behind the group register and each lane's source select (seeds 1 and 2), and at the fast-command receiver's error counter enable behind the word decode (seed 3). The Ethernet clock fails at the register engine's execute and queue registers and the reset fan-out into them (seed 2) | a group copy per lane; the bad-word event registered before the counter (run 22) |
 | 21 | 6f55b00 (forwarded clock change), seeds 1 and 2 | 112.13 and 116.47 MHz, fail | 130.86 MHz met, 120.67 MHz fail | 153.87 and 152.84 MHz | 65,473 TRELLIS_COMB (78.3 percent), run beside run 20 on the commit before its fixes. Seed 1 fails only 19 core endpoints, the fast-command receiver's error counter enable behind the word decode (8.92 ns), fixed in fb25a19. Seed 2 fails one core endpoint, the timing unit's phase into the pair units' swap register reset (8.59 ns), and seven Ethernet endpoints, the Ethernet reset into the bridge timer (8.29 ns). The PLL build fails the core at 115.19 MHz at the truncation counters' accumulator | run 22 |
-| 22 | fb25a19, seeds 1 to 5 | seed 3 120.83 MHz, met; seeds 1, 4 and 5 114.10, 116.74 and 119.46 MHz, fail | seed 3 129.74 MHz, met; seed 5 125.87 MHz, met; seeds 1 and 4 121.45 and 116.88 MHz, fail | 139.41 to 166.67 MHz, met | 65,633 TRELLIS_COMB (78.5 percent). Seed 3 meets every clock. The failing endpoints of the other seeds move between units: the held vote list and the timing unit's bx and phase into the map engines, the link buffers and the BC0 error counter (seed 1), the framer's clock boundary (seed 4), one side-engine relate register 0.06 ns over (seed 5), and in the Ethernet clock the bridge's done counter, the engine's record parse and the Ethernet reset (seeds 1 and 4) | none within this work |
+| 22 | fb25a19, seeds 1 to 5 | seed 3 120.83 MHz, met; seeds 1, 2, 4 and 5 114.10, 118.05, 116.74 and 119.46 MHz, fail | seed 3 129.74 MHz, met; seed 5 125.87 MHz, met; seeds 1, 2 and 4 121.45, 124.94 and 116.88 MHz, fail | 139.41 to 166.67 MHz, met | 65,633 TRELLIS_COMB (78.5 percent). Seed 3 meets every clock. The failing endpoints of the other seeds move between units: the held vote list and the timing unit's bx and phase into the map engines, the link buffers and the BC0 error counter (seed 1), the framer's clock boundary (seed 4), one side-engine relate register 0.06 ns over (seed 5), the core bridge's answer counter reset (seed 2), and in the Ethernet clock the bridge's done counter, the engine's record parse, the Ethernet reset (seeds 1 and 4) and the readout registers' write enables (seed 2, 0.004 ns) | none within this work |
 
 Run 14, `flow/check_timing.py`:
 
