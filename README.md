@@ -152,3 +152,8 @@ Open: every item of the known issues below.
 11. Release checks not yet run: line coverage, a smoke test of the synthesized netlist and full-length rate
     runs. The seeds were run (1 to 5 on fb25a19, seed 3 meets every clock) and the 35-bin image was placed
     and routed once on b7c4c20, with the misses of item 3.
+12. Testbench limits found this round: the swap-retry case depends on the host's timing and fails rather
+    than passes when the engine's or the reset's timing changes; the fast-command link drifts by at most
+    0.5 ns, never a bit period; the frames at the pins are not compared while the links are out after a
+    write of D (review row L2); the relock runs read the forwarded clock periods from their logs without a
+    check of their own.
