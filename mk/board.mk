@@ -56,12 +56,16 @@ board-pack: board-synth
 # ---------------------------------------------------------------------------
 # Full-size place and route, outside CI
 # ---------------------------------------------------------------------------
+# The worst paths carry 6 to 7 ns of routing in 8.3 ns at this utilization,
+# so the router rips up and reroutes critical arcs (--tmg-ripup). On the same
+# placement it took the PLL build from 119.55 to 121.55 MHz in the core and
+# from 123.47 to 128.93 MHz in Ethernet, at about 36 minutes of routing.
 board-pnr: board-synth
 	$(PYTHON) flow/stage.py --key $(BOARD)/pnr_$(BOARD_NAME)_$(SEED).key \
 	  --inputs $(BOARD)/board_$(BOARD_NAME).json $(SKEL)/top.lpf flow/floorplan.py \
 	  --outputs $(BOARD)/report_$(BOARD_NAME)_$(SEED).json -- \
 	  $(NEXTPNR) --json $(BOARD)/board_$(BOARD_NAME).json --lpf $(SKEL)/top.lpf --placer static --seed $(SEED) \
-	  --pre-place flow/floorplan.py \
+	  --pre-place flow/floorplan.py --tmg-ripup \
 	  --report $(BOARD)/report_$(BOARD_NAME)_$(SEED).json --detailed-timing-report \
 	  --log $(BOARD)/pnr_$(BOARD_NAME)_$(SEED).log \
 	  --write $(BOARD)/placed_$(BOARD_NAME)_$(SEED).json --textcfg $(BOARD)/board_$(BOARD_NAME)_$(SEED).config

@@ -49,8 +49,8 @@ individual groups are listed in `doc/specification.rst`, section 13.
 ## Status
 
 Figures name the commit of the design they were measured on. Records are in `runs/` and in the
-testbench documents. The RTL and flow of this commit are those of fb25a19; later commits changed
-documents, run records and a unit bench only.
+testbench documents. The RTL of this commit is that of fb25a19; later commits changed documents, run
+records, a unit bench and the router option of make board-pnr.
 
 Met:
 - Pin and bank plan: 160 ports on 195 balls, checked against the Trellis database of LFE5U-85F, CABGA756
@@ -77,7 +77,8 @@ Met:
 - Area: the complete image packs to 65,428 TRELLIS_COMB at 32 bins (78.2 percent) and 66,279 at 35 bins
   (79.2 percent), under the 80 percent ceiling, with 102 DP16KD (design b7c4c20, run 20).
 - Complete production image placed and routed with every clock met and no hold violation on seed 3 of
-  design fb25a19 (run 22, core 120.83 MHz), the design of the current RTL; seed 1 misses (item 3).
+  design fb25a19 (run 22, core 120.83 MHz), the design of the current RTL; seed 1 misses (item 3). The PLL
+  build of the same design meets every clock at seed 1 with timing-driven rip-up (run 23, core 121.55 MHz).
 - Registers, tables and counters over Ethernet: the truncation counters read over Ethernet equal the sums of
   the model's records; tables load over Ethernet and swap at a run boundary in mid-traffic, with the frames on
   both sides equal to the old and new tables (all 16 units outside CI, `make board-tb-tables-full`); a full
@@ -121,8 +122,10 @@ Open: every item of the known issues below.
    seed 3 (design fb25a19, run 22: core 120.83 MHz, Ethernet 129.74 MHz) and met it on seed 2 of run 19
    (design 04fa6cb), but not on seed 1, which the flow commits to. On fb25a19 seed 1 reaches the core at
    114.10 MHz and Ethernet at 121.45 MHz, seeds 2, 4 and 5 miss the core at 118.05, 116.74 and 119.46 MHz
-   (seed 2 also Ethernet at 124.94 MHz), and the PLL
-   build misses the core at 119.55 MHz and Ethernet at 123.47 MHz. The 35-bin image (run 20, b7c4c20) met
+   (seed 2 also Ethernet at 124.94 MHz). The PLL build misses the core at 119.55 MHz and Ethernet at 123.47
+   MHz on seed 1, and meets every clock when the same placement is routed with timing-driven rip-up (run
+   23: core 121.55 MHz, Ethernet 128.93 MHz), which make board-pnr now uses; the production build's seed 1
+   with rip-up had not finished routing when this landed. The 35-bin image (run 20, b7c4c20) met
    the core at 120.37 MHz and missed Ethernet at 120.55 MHz. Runs 19 to 22 each fixed the paths that
    `flow/path_report.py` listed (sorter tie bit, flash command decode, right-side restart, phase and group
    copies in the map engines and sorters, the register queue, the fast-command error counter); the

@@ -118,6 +118,7 @@ build. The runs below were made with the same commands as above (`--placer stati
 | 20 | b7c4c20, seeds 1, 2 and 3 | 116.46, 116.73 and 112.17 MHz, fail | 125.33 MHz met, 115.10 and 123.27 MHz fail | 158.93, 158.81 and 164.37 MHz | 65,428 TRELLIS_COMB (78.2 percent). The core fails by 0.02 to 0.60 ns on every placement, at the map engines' relate registers behind the group register and each lane's source select (seeds 1 and 2), and at the fast-command receiver's error counter enable behind the word decode (seed 3). The Ethernet clock fails at the register engine's execute and queue registers and the reset fan-out into them (seed 2) | a group copy per lane; the bad-word event registered before the counter (run 22) |
 | 21 | 6f55b00 (forwarded clock change), seeds 1 and 2 | 112.13 and 116.47 MHz, fail | 130.86 MHz met, 120.67 MHz fail | 153.87 and 152.84 MHz | 65,473 TRELLIS_COMB (78.3 percent), run beside run 20 on the commit before its fixes. Seed 1 fails only 19 core endpoints, the fast-command receiver's error counter enable behind the word decode (8.92 ns), fixed in fb25a19. Seed 2 fails one core endpoint, the timing unit's phase into the pair units' swap register reset (8.59 ns), and seven Ethernet endpoints, the Ethernet reset into the bridge timer (8.29 ns). The PLL build fails the core at 115.19 MHz at the truncation counters' accumulator | run 22 |
 | 22 | fb25a19, seeds 1 to 5 | seed 3 120.83 MHz, met; seeds 1, 2, 4 and 5 114.10, 118.05, 116.74 and 119.46 MHz, fail | seed 3 129.74 MHz, met; seed 5 125.87 MHz, met; seeds 1, 2 and 4 121.45, 124.94 and 116.88 MHz, fail | 139.41 to 166.67 MHz, met | 65,633 TRELLIS_COMB (78.5 percent). Seed 3 meets every clock. The failing endpoints of the other seeds move between units: the held vote list and the timing unit's bx and phase into the map engines, the link buffers and the BC0 error counter (seed 1), the framer's clock boundary (seed 4), one side-engine relate register 0.06 ns over (seed 5), the core bridge's answer counter reset (seed 2), and in the Ethernet clock the bridge's done counter, the engine's record parse, the Ethernet reset (seeds 1 and 4) and the readout registers' write enables (seed 2, 0.004 ns) | none within this work |
+| 23 | fb25a19, seed 1, run 22's placements routed with --tmg-ripup | PLL build 121.55 MHz, met; production build still routing at the landing | PLL build 128.93 MHz, met | PLL build 147.25 MHz | The router's timing-driven rip-up takes the PLL build from missing the core and Ethernet (run 22) to every clock met with no hold violation, at 36 minutes of routing instead of about 20. The production build's seed 1 with the same option had not finished routing after 60 minutes when the work landed | --tmg-ripup in make board-pnr |
 
 Run 14, `flow/check_timing.py`:
 
@@ -213,6 +214,23 @@ MHz and Ethernet at 121.45 MHz. Across runs 19 to 22 the worst paths have 6 to 7
 8.3 ns, and each fix moved the failures to other paths of 0.05 to 0.75 ns over, so the remaining
 misses come from routing at 78 percent utilization rather than from one structure. The picture
 `placement_run22.png` shows seed 3.
+
+Run 23 routes run 22's seed-1 placements again with nextpnr's timing-driven rip-up. The PLL build
+then meets every clock, `flow/check_timing.py`:
+
+    core             120.25 MHz  Fmax   121.55 MHz  met
+    right word       120.25 MHz  Fmax   130.11 MHz  met
+    Ethernet         125.00 MHz  Fmax   128.93 MHz  met
+    SRAM             133.33 MHz  Fmax   147.25 MHz  met
+    always-on         25.00 MHz  Fmax   112.38 MHz  met
+    RGMII receive    125.00 MHz  Fmax   183.69 MHz  met
+    experiment        40.08 MHz  Fmax   634.52 MHz  met
+    hold: no violation in the post-route analysis
+
+`flow/check_plls.py` passes for its four PLLs. Its worst core path is a lane's group copy into a
+col_near register of sector 3's main engine (8.23 ns, 6.57 ns of routing). The production build's
+seed 1 with the same option was still in its third rip-up pass after 60 minutes of routing when the
+work landed, so its result is not known. The picture `placement_run23_pll.png` shows the PLL build.
 
 ## PLL build of the complete image
 
