@@ -49,7 +49,7 @@ def location(cell):
 
 
 def drivers_of(cells):
-    """Driving cell of every net bit, and the input bits of every cell."""
+    """Driving cell of every net bit."""
     driver = {}
     for name, cell in cells.items():
         for port, direction in cell.get("port_directions", {}).items():
@@ -62,7 +62,6 @@ def drivers_of(cells):
 
 def start_of(cells, driver, name, port):
     """Walks back from an endpoint pin to the register that likely starts it."""
-    steps = [name]
     bits = cells[name]["connections"].get(port, [])
     current = name
     for _ in range(60):
@@ -79,13 +78,12 @@ def start_of(cells, driver, name, port):
         if best is None:
             break
         current = best[1]
-        steps.append(current)
         if cells[current]["type"] in SEQUENTIAL:
             break
         bits = [bit for pin, direction in cells[current]["port_directions"].items()
                 if direction == "input" and pin not in ("CLK", "WCK")
                 for bit in cells[current]["connections"].get(pin, [])]
-    return steps
+    return current
 
 
 def unit_of(name):
@@ -133,12 +131,10 @@ def main():
 
     failing_total = 0
     for clock, pins in sorted(arrivals.items()):
-        period = periods.get(clock)
-        if period is not None:
-            period *= 1.0 - args.margin
-        if period is None:
+        if clock not in periods:
             print(f"{clock:48s} not constrained, {len(pins)} endpoints")
             continue
+        period = periods[clock] * (1.0 - args.margin)
         failing = []
         worst = 0.0
         for (name, port), late in pins.items():
@@ -158,8 +154,8 @@ def main():
               f"failing {len(failing)}")
         groups = collections.defaultdict(list)
         for required, name, port in failing:
-            steps = start_of(cells, driver, name, port)
-            groups[(unit_of(steps[-1]), unit_of(name))].append((required, name, port, steps[-1]))
+            start = start_of(cells, driver, name, port)
+            groups[(unit_of(start), unit_of(name))].append((required, name, port, start))
         for (start_unit, end_unit), group in sorted(groups.items(), key=lambda item: -max(item[1])[0]):
             group.sort(reverse=True)
             print(f"  {start_unit} -> {end_unit}: {len(group)} endpoints, worst {group[0][0]:.3f} ns")

@@ -93,18 +93,19 @@ module map_engine #(
     // the cycle of phase g. Each engine keeps its own copy of the group,
     // loaded one cycle ahead, because the lanes' source select is the
     // widest fan-out of the phase.
+    wire [1:0]         next_group = (phase == 2'd2) ? 2'd0 : phase + 2'd1;
     reg  [1:0]         relate_group;
     reg  [2*NLANE-1:0] lane_group;
 
     (* keep *) always @(posedge clk)
-        relate_group <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+        relate_group <= next_group;
 
     // One more copy per lane, because each lane's source select then feeds
     // every vote's compare
     (* keep *) always @(posedge clk) begin : lane_groups
         integer lane;
         for (lane = 0; lane < NLANE; lane = lane + 1)
-            lane_group[2*lane +: 2] <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
+            lane_group[2*lane +: 2] <= next_group;
     end
 
     // ========================================================================

@@ -120,9 +120,8 @@ module flash_top #(
     wire        command_start     = command_write && !command_blocked && command_valid &&
                                     !refused_protected;
 
-    wire        buffer_in_use     = command_go && (go_code == COMMAND_READ || go_code == COMMAND_PROGRAM) ||
-                                    busy && (operation == COMMAND_READ ||
-                                             operation == COMMAND_PROGRAM);
+    wire        buffer_in_use     = (command_go && (go_code == COMMAND_READ || go_code == COMMAND_PROGRAM)) ||
+                                    (busy && (operation == COMMAND_READ || operation == COMMAND_PROGRAM));
     wire        buffer_request    = access_start && at_buffer;
     wire        register_buffer_write = buffer_request && fl_reg_write && !buffer_in_use;
 

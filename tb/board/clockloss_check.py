@@ -203,7 +203,8 @@ def check_clockloss(case, run, log, checks, crossing_time, frame_fields):
                  "clock loss: first frame with board_valid = 1 follows RUN, within 10 ms of the return",
                  f"{(first_valid - timeline.loss_end) / 1e6:.3f} us after the return" if first_valid else "none")
     # The forwarded clock must not stop in the fallback
-    taken = take_periods(timeline, run, crossing_ps)
+    periods = clock_periods(timeline, run)
+    taken = take_periods(timeline, run, crossing_ps, periods)
     edges = [t for t, _, _ in run.frames if timeline.loss_start <= t <= (timeline.switch or 0)]
     gaps = [b - a for a, b in zip(edges, edges[1:]) if (a, b - a) not in taken]
     skipped = len(edges) - 1 - len(gaps)
@@ -212,7 +213,7 @@ def check_clockloss(case, run, log, checks, crossing_time, frame_fields):
                  "clock loss: forwarded clock runs on through the fallback, no period of two crossings",
                  f"{len(edges)} words in {expected:.0f} crossings, longest period {max(gaps, default=0)} ps, "
                  f"{skipped} at a fast-command alignment left out")
-    check_periods(timeline, run, checks, crossing_ps, taken)
+    check_periods(timeline, run, checks, crossing_ps, periods, taken)
 
     # Ethernet resets: one inside FALLBACK, one inside the relock steps
     resets = [(start, next((end for end in falls(run, "rst_eth") if end > start), None))
@@ -239,36 +240,37 @@ def check_clockloss(case, run, log, checks, crossing_time, frame_fields):
     return timeline
 
 
+def run_back(timeline):
+    return timeline.run if timeline.run is not None else float("inf")
+
+
 def clock_periods(timeline, run):
-    back = timeline.run if timeline.run is not None else float("inf")
-    edges = [t for t, _, _ in run.frames if timeline.loss_start <= t <= back]
+    edges = [t for t, _, _ in run.frames if timeline.loss_start <= t <= run_back(timeline)]
     return [(a, b - a) for a, b in zip(edges, edges[1:])]
 
 
-def take_periods(timeline, run, crossing_ps):
+def take_periods(timeline, run, crossing_ps, periods):
     """The first period off one crossing that starts near each alignment of
     the fast-command receiver from the stop to RUN, where the framer may take
     a new rotation."""
-    back = timeline.run if timeline.run is not None else float("inf")
-    aligned = [t for t in rises(run, "fc_aligned") if timeline.loss_start < t < back]
+    aligned = [t for t in rises(run, "fc_aligned") if timeline.loss_start < t < run_back(timeline)]
     taken = []
     for rise in aligned:
-        near = [(start, length) for start, length in clock_periods(timeline, run)
+        near = [(start, length) for start, length in periods
                 if rise - TAKE_BEFORE_CROSSINGS * crossing_ps <= start <= rise + TAKE_AFTER_CROSSINGS * crossing_ps
                 and abs(length - crossing_ps) > PERIOD_TOLERANCE_PS]
         taken += near[:1]
     return taken
 
 
-def check_periods(timeline, run, checks, crossing_ps, taken):
+def check_periods(timeline, run, checks, crossing_ps, periods, taken):
     """Every forwarded clock period from the stop to RUN is one crossing and
     every word carries 111111000000, except the stop of the switch back and
     one period of one to four crossings at each alignment of the fast-command
     receiver."""
-    back = timeline.run if timeline.run is not None else float("inf")
+    back = run_back(timeline)
     switch = timeline.switch if timeline.switch is not None else float("inf")
     restart = next((t for t in falls(run, "rst_core") if t > switch), float("inf"))
-    periods = clock_periods(timeline, run)
     irregular = [(start, length) for start, length in periods if abs(length - crossing_ps) > PERIOD_TOLERANCE_PS]
     stops = [(start, length) for start, length in irregular if switch < start < restart < start + length]
     long_takes = [(start, length) for start, length in taken
@@ -448,6 +450,9 @@ def corrupt(lines, operator, arguments, loss_start):
         return [i for i, line in enumerate(lines) if line.startswith("E ") and line.split()[2] == name
                 and (value is None or line.split()[3] == value) and int(line.split()[1]) > loss_start]
 
+    def words():
+        return [i for i, line in enumerate(lines) if line.startswith("F ") and int(line.split()[1]) > loss_start]
+
     def responses(test):
         found = []
         for i, line in enumerate(lines):
@@ -465,29 +470,28 @@ def corrupt(lines, operator, arguments, loss_start):
 
     if operator == "valid_frame":
         # board_valid and the parity bit of the Nth frame after the loss
-        frames = [i for i, line in enumerate(lines) if line.startswith("F ") and int(line.split()[1]) > loss_start
-                  and line.split()[3] == "fc0"]
+        frames = [i for i in words() if lines[i].split()[3] == "fc0"]
         index = frames[int(arguments[0])]
         t, frame, clock = lines[index].split()[1:]
         value = int(frame, 16)
         lines[index] = f"F {t} {value ^ 1 << 56 ^ 1:018x} {clock}"
         return True
     if operator == "clock_gap":
-        frames = [i for i, line in enumerate(lines) if line.startswith("F ") and int(line.split()[1]) > loss_start]
+        frames = words()
         first = int(arguments[0])
         for i in frames[first:first + int(arguments[1])]:
             lines[i] = ""
         return True
     if operator == "clock_shift":
         # The Nth output word after the loss moved later by a time in ps
-        frames = [i for i, line in enumerate(lines) if line.startswith("F ") and int(line.split()[1]) > loss_start]
+        frames = words()
         index = frames[int(arguments[0])]
         t, frame, clock = lines[index].split()[1:]
         lines[index] = f"F {int(t) + int(arguments[1])} {frame} {clock}"
         return True
     if operator == "clock_word":
         # The forwarded clock bits of the Nth output word after the loss
-        frames = [i for i, line in enumerate(lines) if line.startswith("F ") and int(line.split()[1]) > loss_start]
+        frames = words()
         index = frames[int(arguments[0])]
         t, frame, _ = lines[index].split()[1:]
         lines[index] = f"F {t} {frame} {arguments[1]}"
