@@ -49,8 +49,10 @@ individual groups are listed in `doc/specification.rst`, section 13.
 ## Status
 
 Figures name the commit of the design they were measured on. Records are in `runs/` and in the
-testbench documents. The RTL of this commit is that of fb25a19; later commits changed documents, run
-records, a unit bench and the router option of make board-pnr.
+testbench documents. The RTL of this commit is that of fb25a19 apart from two edits that leave the
+logic as it was (0652f85: one next-group term shared by the map engine's group copies, parentheses in
+the flash controller's buffer term), which were simulated but not placed and routed again; later
+commits also changed documents, run records, a unit bench and the router option of make board-pnr.
 
 Met:
 - Pin and bank plan: 160 ports on 195 balls, checked against the Trellis database of LFE5U-85F, CABGA756
