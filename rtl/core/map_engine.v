@@ -22,6 +22,12 @@ module map_engine #(
     input  wire [NVOTE-1:0]        hold_col_spill,
     input  wire [NVOTE-1:0]        hold_curv_spill,
 
+    input  wire [NVOTE-1:0]        load_valid,
+    input  wire [NVOTE*6-1:0]      load_x,
+    input  wire [NVOTE*6-1:0]      load_curv,
+    input  wire [NVOTE-1:0]        load_col_spill,
+    input  wire [NVOTE-1:0]        load_curv_spill,
+
     input  wire [NCURV-1:0]        prev_column,
     output reg  [NCURV-1:0]        high_column,
 
@@ -90,9 +96,8 @@ module map_engine #(
     // ------------------------------------------------------------------------
 
     // The held list is valid in phases 0 to 2, and group g is related in
-    // the cycle of phase g. Each engine keeps its own copy of the group,
-    // loaded one cycle ahead, because the lanes' source select is the
-    // widest fan-out of the phase.
+    // the cycle of phase g. Each engine keeps its own copies of the group,
+    // loaded one cycle ahead, to keep the fan-out of the phase low.
     wire [1:0]         next_group = (phase == 2'd2) ? 2'd0 : phase + 2'd1;
     reg  [1:0]         relate_group;
     reg  [2*NLANE-1:0] lane_group;
@@ -100,12 +105,74 @@ module map_engine #(
     (* keep *) always @(posedge clk)
         relate_group <= next_group;
 
-    // One more copy per lane, because each lane's source select then feeds
-    // every vote's compare
+    // One more copy per lane, for the earlier-vote masks
     (* keep *) always @(posedge clk) begin : lane_groups
         integer lane;
         for (lane = 0; lane < NLANE; lane = lane + 1)
             lane_group[2*lane +: 2] <= next_group;
+    end
+
+    // ========================================================================
+    // Lane sources
+    // ========================================================================
+
+    // Each lane's source and its steps are registered in the cycle before
+    // its group is related, so the compares start from local registers.
+    // Group 0 is related in phase 0, right after the hold loads, so its
+    // sources come from the fields the hold is taking. The select is one
+    // more group copy per lane, one group ahead of the phase.
+    reg  [2*NLANE-1:0] load_group;
+    reg  [NLANE-1:0]   relate_valid;
+    reg  [NLANE*6-1:0] relate_x;
+    reg  [NLANE*6-1:0] relate_x1;
+    reg  [NLANE*6-1:0] relate_curv;
+    reg  [NLANE*6-1:0] relate_k1;
+    reg  [NLANE*6-1:0] relate_k2;
+    reg  [NLANE-1:0]   relate_col_spill;
+    reg  [NLANE-1:0]   relate_curv_spill;
+
+    (* keep *) always @(posedge clk) begin : load_groups
+        integer lane;
+        for (lane = 0; lane < NLANE; lane = lane + 1)
+            load_group[2*lane +: 2] <= (next_group == 2'd2) ? 2'd0 : next_group + 2'd1;
+    end
+
+    always @(posedge clk) begin : lane_load
+        integer lane, g, source;
+        reg       valid, col_spill, curv_spill;
+        reg [5:0] x, curv;
+        for (lane = 0; lane < NLANE; lane = lane + 1) begin
+            valid      = 1'b0;
+            x          = 6'd0;
+            curv       = 6'd0;
+            col_spill  = 1'b0;
+            curv_spill = 1'b0;
+            for (g = 0; g < 3; g = g + 1)
+                if (load_group[2*lane +: 2] == g[1:0] && lane_source(g, lane) < NSOURCE) begin
+                    source = lane_source(g, lane);
+                    if (g == 0) begin
+                        valid      = load_valid[source];
+                        x          = load_x[6*source +: 6];
+                        curv       = load_curv[6*source +: 6];
+                        col_spill  = load_col_spill[source];
+                        curv_spill = load_curv_spill[source];
+                    end else begin
+                        valid      = hold_valid[source];
+                        x          = hold_x[6*source +: 6];
+                        curv       = hold_curv[6*source +: 6];
+                        col_spill  = hold_col_spill[source];
+                        curv_spill = hold_curv_spill[source];
+                    end
+                end
+            relate_valid[lane]        <= rst ? 1'b0 : valid;
+            relate_x[6*lane +: 6]     <= x;
+            relate_x1[6*lane +: 6]    <= x + 6'd1;
+            relate_curv[6*lane +: 6]  <= curv;
+            relate_k1[6*lane +: 6]    <= curv + 6'd1;
+            relate_k2[6*lane +: 6]    <= curv + 6'd2;
+            relate_col_spill[lane]    <= col_spill;
+            relate_curv_spill[lane]   <= curv_spill;
+        end
     end
 
     // ========================================================================
@@ -134,11 +201,6 @@ module map_engine #(
         integer lane, v, source;
         reg [5:0] ax0, ax1, ak0, ak1, ak2;
         reg [NVOTE*6-1:0]         vote_x1, vote_x2, vote_k1, vote_k2;
-        reg [NLANE-1:0]           relate_valid;
-        reg [NLANE*6-1:0]         relate_x;
-        reg [NLANE*6-1:0]         relate_curv;
-        reg [NLANE-1:0]           relate_col_spill;
-        reg [NLANE-1:0]           relate_curv_spill;
         reg [NLANE*NVOTE*4-1:0]   col_near_now;
         reg [NLANE*NVOTE*5-1:0]   row_near_now;
         reg [NLANE*NVOTE-1:0]     earlier_now;
@@ -154,25 +216,14 @@ module map_engine #(
 
         for (lane = 0; lane < NLANE; lane = lane + 1) begin
             source = 3 * NSOURCE;
-            relate_valid[lane]      = 1'b0;
-            relate_x[6*lane +: 6]   = 6'd0;
-            relate_curv[6*lane +: 6] = 6'd0;
-            relate_col_spill[lane]  = 1'b0;
-            relate_curv_spill[lane] = 1'b0;
             for (v = 0; v < 3; v = v + 1)
-                if (lane_group[2*lane +: 2] == v[1:0] && lane_source(v, lane) < NSOURCE) begin
-                    source                   = lane_source(v, lane);
-                    relate_valid[lane]       = hold_valid[source];
-                    relate_x[6*lane +: 6]    = hold_x[6*source +: 6];
-                    relate_curv[6*lane +: 6] = hold_curv[6*source +: 6];
-                    relate_col_spill[lane]   = hold_col_spill[source];
-                    relate_curv_spill[lane]  = hold_curv_spill[source];
-                end
+                if (lane_group[2*lane +: 2] == v[1:0] && lane_source(v, lane) < NSOURCE)
+                    source = lane_source(v, lane);
             ax0 = relate_x[6*lane +: 6];
-            ax1 = ax0 + 6'd1;
+            ax1 = relate_x1[6*lane +: 6];
             ak0 = relate_curv[6*lane +: 6];
-            ak1 = ak0 + 6'd1;
-            ak2 = ak0 + 6'd2;
+            ak1 = relate_k1[6*lane +: 6];
+            ak2 = relate_k2[6*lane +: 6];
             for (v = 0; v < NVOTE; v = v + 1) begin
                 col_near_now[(4*lane+0)*NVOTE+v] = hold_valid[v] && ax1 == hold_x[6*v +: 6];
                 col_near_now[(4*lane+1)*NVOTE+v] = hold_valid[v] && ax0 == hold_x[6*v +: 6];

@@ -133,58 +133,78 @@ module map_sector #(
             main_slot = (pair < 6) ? (own ? pair : pair + 6) : (own ? pair + 6 : pair + 12);
     endfunction
 
+    // Fields as the hold takes them at the end of phase 2. The engines also
+    // load their first group's sources from here, one cycle ahead.
+    reg  [MAIN_VOTES-1:0]    main_valid_in;
+    reg  [MAIN_VOTES*6-1:0]  main_x_in;
+    reg  [MAIN_VOTES*6-1:0]  main_curv_in;
+    reg  [MAIN_VOTES-1:0]    main_col_spill_in;
+    reg  [MAIN_VOTES-1:0]    main_curv_spill_in;
     /* verilator lint_off UNUSEDSIGNAL */
-    always @(posedge clk) begin : hold
+    reg  [15:0]              side_valid_in;
+    reg  [16*6-1:0]          side_x_in;
+    reg  [16*6-1:0]          side_curv_in;
+    reg  [15:0]              side_col_spill_in;
+    reg  [15:0]              side_curv_spill_in;
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    always @* begin : arrive
         integer v, e, m;
         reg [13:0] vote;
+        main_valid_in      = {MAIN_VOTES{1'b0}};
+        main_x_in          = {MAIN_VOTES*6{1'b0}};
+        main_curv_in       = {MAIN_VOTES*6{1'b0}};
+        main_col_spill_in  = {MAIN_VOTES{1'b0}};
+        main_curv_spill_in = {MAIN_VOTES{1'b0}};
+        for (v = 0; v < 12; v = v + 1) begin
+            vote = main_vote[14*v +: 14];
+            m    = main_slot(v, 1'b1);
+            main_valid_in[m]        = vote[13];
+            main_x_in[6*m +: 6]     = {1'b0, vote[12:8]} + 6'd1;
+            main_curv_in[6*m +: 6]  = vote[7:2];
+            main_curv_spill_in[m]   = vote[1];
+            main_col_spill_in[m]    = vote[0];
+            if (EDGE != 1) begin
+                vote = below_vote[14*v +: 14];
+                m    = main_slot(v, 1'b0);
+                main_valid_in[m]       = vote[13] && vote[12:8] == 5'd31 && vote[0] && vote[7:2] < CURV_LIMIT;
+                main_x_in[6*m +: 6]    = 6'd0;
+                main_curv_in[6*m +: 6] = vote[7:2];
+                main_curv_spill_in[m]  = vote[1];
+                main_col_spill_in[m]   = 1'b1;
+            end
+        end
+        for (e = 0; e < 16; e = e + 1) begin
+            side_valid_in[e]        = edge_vote[10*e+9];
+            side_x_in[6*e +: 6]     = (EDGE == 1) ? {5'd0, !edge_vote[10*e+8]} : 6'd32;
+            side_curv_in[6*e +: 6]  = edge_vote[10*e+2 +: 6];
+            side_curv_spill_in[e]   = edge_vote[10*e+1];
+            side_col_spill_in[e]    = edge_vote[10*e];
+        end
+    end
+
+    always @(posedge clk) begin : hold
         if (rst) begin
             main_valid <= {MAIN_VOTES{1'b0}};
             side_valid <= 16'b0;
         end else if (phase == 2'd2) begin
-            for (v = 0; v < 12; v = v + 1) begin
-                vote = main_vote[14*v +: 14];
-                m    = main_slot(v, 1'b1);
-                main_valid[m] <= vote[13];
-                if (EDGE != 1) begin
-                    vote = below_vote[14*v +: 14];
-                    m    = main_slot(v, 1'b0);
-                    main_valid[m] <= vote[13] && vote[12:8] == 5'd31 && vote[0] && vote[7:2] < CURV_LIMIT;
-                end
-            end
-            for (e = 0; e < 16; e = e + 1)
-                side_valid[e] <= edge_vote[10*e+9];
+            main_valid <= main_valid_in;
+            side_valid <= side_valid_in;
         end
     end
 
     always @(posedge clk) begin : hold_fields
-        integer v, e, m;
-        reg [13:0] vote;
         if (phase == 2'd2) begin
-            for (v = 0; v < 12; v = v + 1) begin
-                vote = main_vote[14*v +: 14];
-                m    = main_slot(v, 1'b1);
-                main_x[6*m +: 6]    <= {1'b0, vote[12:8]} + 6'd1;
-                main_curv[6*m +: 6] <= vote[7:2];
-                main_curv_spill[m]  <= vote[1];
-                main_col_spill[m]   <= vote[0];
-                if (EDGE != 1) begin
-                    vote = below_vote[14*v +: 14];
-                    m    = main_slot(v, 1'b0);
-                    main_x[6*m +: 6]    <= 6'd0;
-                    main_curv[6*m +: 6] <= vote[7:2];
-                    main_curv_spill[m]  <= vote[1];
-                    main_col_spill[m]   <= 1'b1;
-                end
-            end
-            for (e = 0; e < 16; e = e + 1) begin
-                side_x[6*e +: 6]    <= (EDGE == 1) ? {5'd0, !edge_vote[10*e+8]} : 6'd32;
-                side_curv[6*e +: 6] <= edge_vote[10*e+2 +: 6];
-                side_curv_spill[e]  <= edge_vote[10*e+1];
-                side_col_spill[e]   <= edge_vote[10*e];
-            end
+            main_x          <= main_x_in;
+            main_curv       <= main_curv_in;
+            main_curv_spill <= main_curv_spill_in;
+            main_col_spill  <= main_col_spill_in;
+            side_x          <= side_x_in;
+            side_curv       <= side_curv_in;
+            side_curv_spill <= side_curv_spill_in;
+            side_col_spill  <= side_col_spill_in;
         end
     end
-    /* verilator lint_on UNUSEDSIGNAL */
 
     // ------------------------------------------------------------------------
     // Fixed fields
@@ -256,6 +276,11 @@ module map_sector #(
         .hold_curv       (main_curv),
         .hold_col_spill  (main_col_spill_fixed),
         .hold_curv_spill (main_curv_spill),
+        .load_valid      (main_valid_in),
+        .load_x          (main_x_in),
+        .load_curv       (main_curv_in),
+        .load_col_spill  (main_col_spill_in),
+        .load_curv_spill (main_curv_spill_in),
         .prev_column     ((EDGE == 1) ? side_high : prev_fired),
         .high_column     (main_high),
         .survivor_valid  (main_survivor_valid),
@@ -283,6 +308,11 @@ module map_sector #(
                 .hold_curv       (side_curv),
                 .hold_col_spill  (side_col_spill),
                 .hold_curv_spill (side_curv_spill),
+                .load_valid      (side_valid_in),
+                .load_x          (side_x_in),
+                .load_curv       (side_curv_in),
+                .load_col_spill  (side_col_spill_in),
+                .load_curv_spill (side_curv_spill_in),
                 .prev_column     ((EDGE == 2) ? main_high : {NCURV{1'b0}}),
                 .high_column     (side_high),
                 .survivor_valid  (side_survivor_valid),
