@@ -129,6 +129,15 @@ module link_align #(
         enough  <= (goods >= ENOUGH);
     end
 
+    // Last step of the reload, registered from the step before, because it
+    // clears most of the sweep registers
+    reg load_last;
+
+    initial load_last = 1'b0;
+
+    always @(posedge clk)
+        load_last <= ~(rst | restart) & (state == LOAD) & (step == 3'd2);
+
     // Eye bookkeeping
     wire       extend    = last_pass & (run_rotation == rotation);
     wire [7:0] new_width = extend ? run_width + {1'b0, STEP} : {1'b0, STEP};
@@ -159,7 +168,7 @@ module link_align #(
             LOAD: begin
                 delay_load_n <= 1'b0;
                 step         <= step + 3'd1;
-                if (step == 3'd3) begin
+                if (load_last) begin
                     delay_load_n <= 1'b1;
                     step         <= 3'd0;
                     tap          <= 7'd0;

@@ -16,6 +16,7 @@ module link_timing (
     input  wire [1:0]  fc_offset,
     input  wire        counter_clear,
     output reg  [1:0]  phase,
+    output wire [1:0]  phase_next,
     output reg  [11:0] bx,
     output reg         timing_valid,
     output wire        l1a,
@@ -58,12 +59,11 @@ module link_timing (
     endfunction
 
     // Phase follows the word boundary of the fast-command link
-    always @(posedge clk) begin
-        if (locked_word)
-            phase <= (fc_offset == 2'd0) ? 2'd0 : 2'd1;
-        else
-            phase <= last_phase ? 2'd0 : phase + 2'd1;
-    end
+    assign phase_next = locked_word ? ((fc_offset == 2'd0) ? 2'd0 : 2'd1) :
+                        last_phase  ? 2'd0 : phase + 2'd1;
+
+    always @(posedge clk)
+        phase <= phase_next;
 
     // Command capture and presentation
     always @(posedge clk) begin
@@ -104,11 +104,12 @@ module link_timing (
             timing_valid <= 1'b0;
     end
 
+    // A BC0 is on time when the running count would have reached 2 as well
     always @(posedge clk) begin
         if (rst | counter_clear)
             bc0_errors <= 8'd0;
         else if (last_phase & start_orbit & timing_valid &
-                 (next_crossing(bx) != 12'd2) & (bc0_errors != 8'hff))
+                 (bx != 12'd1) & (bc0_errors != 8'hff))
             bc0_errors <= bc0_errors + 8'd1;
     end
 

@@ -95,6 +95,7 @@ module link_top #(
     always @(posedge right_clk)
         right_phy_rst <= right_rst;
     wire [11:0] read_crossing;
+    wire [1:0]  phase_next;
     wire        fc_strobe;
     wire        fc_good;
     wire [3:0]  fc_flags;
@@ -162,6 +163,7 @@ module link_top #(
         .fc_offset     (fc_offset),
         .counter_clear (host_clear),
         .phase         (phase),
+        .phase_next    (phase_next),
         .bx            (bx),
         .timing_valid  (timing_valid),
         .l1a           (l1a),
@@ -482,12 +484,18 @@ module link_top #(
         end
 
         for (i = 0; i < 24; i = i + 1) begin : buffer
+            // A phase copy per buffer, because the phase enables every slot
+            (* keep *) reg [1:0] buffer_phase;
+
+            (* keep *) always @(posedge clk)
+                buffer_phase <= phase_next;
+
             link_xbuf store (
                 .clk            (clk),
                 .rst            (rst),
                 .counter_clear  (host_clear),
                 .offset_changed (offset_changed),
-                .phase          (phase),
+                .phase          (buffer_phase),
                 .bx_low         (bx[5:0]),
                 .in_strobe      (xb_strobe[i]),
                 .in_word        (xb_in_word[12*i +: 12]),
