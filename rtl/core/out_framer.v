@@ -197,19 +197,22 @@ module out_framer #(
         end
     endfunction
 
-    reg  [1:0]  frame_cycle = 2'd0;
-    reg  [3:0]  target      = 4'd0;
-    reg  [3:0]  last_target = 4'd0;
-    reg  [1:0]  held_cycles = 2'd0;
-    reg  [3:0]  clock_start = 4'd0;
-    reg         clock_quiet = 1'b1;
+    reg  [1:0]  frame_cycle  = 2'd0;
+    reg  [1:0]  clock_cycle  = 2'd0;
+    reg  [3:0]  target       = 4'd0;
+    reg  [3:0]  clock_target = 4'd0;
+    reg  [1:0]  held_cycles  = 2'd0;
+    reg         same_target  = 1'b1;
+    reg         settled      = 1'b0;
+    reg  [3:0]  clock_start  = 4'd0;
+    reg         clock_quiet  = 1'b1;
 
     // Start registered one cycle late, constant in steady state
     wire [1:0]  word_cycle  = (frame_cycle >= phase) ? frame_cycle - phase : frame_cycle + 2'd3 - phase;
     wire [4:0]  target_sum  = {1'b0, word_cycle, 2'b00} + {1'b0, rotation};
-    wire        settled     = (held_cycles >= 2'd2) && (target == last_target);
-    wire [3:0]  running     = clock_pattern(frame_cycle, clock_start);
-    wire [3:0]  resumed     = clock_pattern(frame_cycle, target);
+    wire [3:0]  running     = clock_pattern(clock_cycle, clock_start);
+    wire [3:0]  resumed     = clock_pattern(clock_cycle, clock_target);
+    wire [3:0]  target_next = (target_sum >= 5'd12) ? target_sum[3:0] - 4'd12 : target_sum[3:0];
     wire [3:0]  ending;
 
     // High bits that continue the high half already on the lane
@@ -220,12 +223,24 @@ module out_framer #(
 
     always @(posedge clk) begin
         frame_cycle <= (frame_cycle == 2'd2) ? 2'd0 : frame_cycle + 2'd1;
-        target      <= (target_sum >= 5'd12) ? target_sum[3:0] - 4'd12 : target_sum[3:0];
-        last_target <= target;
-        if (target != last_target)
+        target      <= target_next;
+        if (!same_target)
             held_cycles <= 2'd0;
         else if (held_cycles != 2'd3)
             held_cycles <= held_cycles + 2'd1;
+    end
+
+    // Start held for two cycles, registered from the next start
+    always @(posedge clk) begin
+        same_target <= target_next == target;
+        settled     <= same_target && held_cycles != 2'd0 && target_next == target;
+    end
+
+    // Copies of the start and the cycle beside the clock lane, which sits
+    // at its pins
+    (* keep *) always @(posedge clk) begin
+        clock_target <= target_next;
+        clock_cycle  <= (frame_cycle == 2'd2) ? 2'd0 : frame_cycle + 2'd1;
     end
 
     always @(posedge clk) begin
@@ -233,13 +248,13 @@ module out_framer #(
             clock_quiet <= 1'b1;
             clock_bits  <= 4'd0;
         end else if (clock_quiet) begin
-            if (settled && frame_cycle == target[3:2]) begin
+            if (settled && clock_cycle == clock_target[3:2]) begin
                 clock_quiet <= 1'b0;
-                clock_start <= target;
+                clock_start <= clock_target;
                 clock_bits  <= resumed;
             end else
                 clock_bits <= ending;
-        end else if (target != clock_start) begin
+        end else if (clock_target != clock_start) begin
             clock_quiet <= 1'b1;
             clock_bits  <= ending;
         end else
