@@ -121,15 +121,14 @@ module map_engine #(
     // Group 0 is related in phase 0, right after the hold loads, so its
     // sources come from the fields the hold is taking. The select is one
     // more group copy per lane, one group ahead of the phase.
-    reg  [2*NLANE-1:0] load_group;
-    reg  [NLANE-1:0]   relate_valid;
-    reg  [NLANE*6-1:0] relate_x;
-    reg  [NLANE*6-1:0] relate_x1;
-    reg  [NLANE*6-1:0] relate_curv;
-    reg  [NLANE*6-1:0] relate_k1;
-    reg  [NLANE*6-1:0] relate_k2;
-    reg  [NLANE-1:0]   relate_col_spill;
-    reg  [NLANE-1:0]   relate_curv_spill;
+    reg  [2*NLANE-1:0]  load_group;
+    reg  [NLANE-1:0]    relate_valid;
+    reg  [NLANE*6-1:0]  relate_x;
+    reg  [NLANE*24-1:0] relate_x_steps;
+    reg  [NLANE*6-1:0]  relate_curv;
+    reg  [NLANE*30-1:0] relate_curv_steps;
+    reg  [NLANE-1:0]    relate_col_spill;
+    reg  [NLANE-1:0]    relate_curv_spill;
 
     (* keep *) always @(posedge clk) begin : load_groups
         integer lane;
@@ -166,10 +165,9 @@ module map_engine #(
                 end
             relate_valid[lane]        <= rst ? 1'b0 : valid;
             relate_x[6*lane +: 6]     <= x;
-            relate_x1[6*lane +: 6]    <= x + 6'd1;
             relate_curv[6*lane +: 6]  <= curv;
-            relate_k1[6*lane +: 6]    <= curv + 6'd1;
-            relate_k2[6*lane +: 6]    <= curv + 6'd2;
+            relate_x_steps[24*lane +: 24]    <= {x + 6'd1, x, x - 6'd1, x - 6'd2};
+            relate_curv_steps[30*lane +: 30] <= {curv + 6'd2, curv + 6'd1, curv, curv - 6'd1, curv - 6'd2};
             relate_col_spill[lane]    <= col_spill;
             relate_curv_spill[lane]   <= curv_spill;
         end
@@ -198,43 +196,27 @@ module map_engine #(
     reg  [1:0]                cover_group;
 
     always @(posedge clk) begin : relate
-        integer lane, v, source;
-        reg [5:0] ax0, ax1, ak0, ak1, ak2;
-        reg [NVOTE*6-1:0]         vote_x1, vote_x2, vote_k1, vote_k2;
+        integer lane, v, d, source;
         reg [NLANE*NVOTE*4-1:0]   col_near_now;
         reg [NLANE*NVOTE*5-1:0]   row_near_now;
         reg [NLANE*NVOTE-1:0]     earlier_now;
 
-        // Held coordinates plus one and two. Both coordinates stay below
-        // 36, so the steps never wrap in six bits.
-        for (v = 0; v < NVOTE; v = v + 1) begin
-            vote_x1[6*v +: 6] = hold_x[6*v +: 6] + 6'd1;
-            vote_x2[6*v +: 6] = hold_x[6*v +: 6] + 6'd2;
-            vote_k1[6*v +: 6] = hold_curv[6*v +: 6] + 6'd1;
-            vote_k2[6*v +: 6] = hold_curv[6*v +: 6] + 6'd2;
-        end
-
+        // The source's steps are taken modulo 64, so x_source - x_vote = d - 1
+        // holds exactly when x_source + 1 - d equals x_vote, and each relation
+        // is one compare of a lane register with a held field.
         for (lane = 0; lane < NLANE; lane = lane + 1) begin
             source = 3 * NSOURCE;
             for (v = 0; v < 3; v = v + 1)
                 if (lane_group[2*lane +: 2] == v[1:0] && lane_source(v, lane) < NSOURCE)
                     source = lane_source(v, lane);
-            ax0 = relate_x[6*lane +: 6];
-            ax1 = relate_x1[6*lane +: 6];
-            ak0 = relate_curv[6*lane +: 6];
-            ak1 = relate_k1[6*lane +: 6];
-            ak2 = relate_k2[6*lane +: 6];
             for (v = 0; v < NVOTE; v = v + 1) begin
-                col_near_now[(4*lane+0)*NVOTE+v] = hold_valid[v] && ax1 == hold_x[6*v +: 6];
-                col_near_now[(4*lane+1)*NVOTE+v] = hold_valid[v] && ax0 == hold_x[6*v +: 6];
-                col_near_now[(4*lane+2)*NVOTE+v] = hold_valid[v] && ax0 == vote_x1[6*v +: 6];
-                col_near_now[(4*lane+3)*NVOTE+v] = hold_valid[v] && ax0 == vote_x2[6*v +: 6];
-                row_near_now[(5*lane+0)*NVOTE+v] = ak2 == hold_curv[6*v +: 6];
-                row_near_now[(5*lane+1)*NVOTE+v] = ak1 == hold_curv[6*v +: 6];
-                row_near_now[(5*lane+2)*NVOTE+v] = ak0 == hold_curv[6*v +: 6];
-                row_near_now[(5*lane+3)*NVOTE+v] = ak0 == vote_k1[6*v +: 6];
-                row_near_now[(5*lane+4)*NVOTE+v] = ak0 == vote_k2[6*v +: 6];
-                earlier_now[NVOTE*lane+v]        = v < source;
+                for (d = 0; d < 4; d = d + 1)
+                    col_near_now[(4*lane+d)*NVOTE+v] = hold_valid[v] &&
+                        relate_x_steps[24*lane + 6*(3-d) +: 6] == hold_x[6*v +: 6];
+                for (d = 0; d < 5; d = d + 1)
+                    row_near_now[(5*lane+d)*NVOTE+v] =
+                        relate_curv_steps[30*lane + 6*(4-d) +: 6] == hold_curv[6*v +: 6];
+                earlier_now[NVOTE*lane+v] = v < source;
             end
         end
 
