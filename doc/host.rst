@@ -117,7 +117,9 @@ bridge_reset_seen    Ethernet    core       the Ethernet half has acted on the r
 
 Every level passes a two-flop synchronizer on the receiving side. The multi-bit fields and the
 RAM words are sampled only while their level is high and were written at least one cycle before
-it rose, so they are held for at least two cycles of the receiving clock before use. None of the
+it rose, so they are held for at least two cycles of the receiving clock before use. The
+Ethernet half compares the acknowledge tag and flush flag in every cycle and registers the result,
+so those two fields have one Ethernet cycle less, at least one, to settle. None of the
 handshake levels is cleared by a reset alone. Each finishes its four-phase cycle, so no reset
 creates a request or an acknowledge event.
 
@@ -154,8 +156,9 @@ The truncation and frame counters are 32-bit and saturating, cleared by the core
 TRUNC_CLEAR. Their totals are kept in one block RAM, because 47 counters in flip-flops took about
 3,400 LUT4 more. Each counter has an 8-bit accumulator in fabric, and a flusher adds one
 accumulator per core cycle into its total, so every counter is visited every 64 cycles, in which
-it can gain at most 66. A read stops the flusher for ten cycles and returns the total plus the
-accumulator. A clear writes the 64 totals in 64 cycles, and a read waits for it. The increments
+it can gain at most 66. The increments are registered where they enter. A read stops the flusher
+for nine cycles and returns the total plus the accumulator plus the registered increment, the
+same sum as without the entry register. A clear writes the 64 totals in 64 cycles, and a read waits for it. The increments
 are given in the following table.
 
 =================  ========================================================================
@@ -184,22 +187,24 @@ The register path was placed and routed out of context with tb/host/host_ooc.v, 
 every input and folds every output into a register, so that all paths through reg_engine, both
 bridge halves, board_regs and core_regs are timed. The command is make host-ooc (yosys read_slang,
 synth_ecp5 -nowidelut, nextpnr-ecp5 --out-of-context with clk_eth at 125 MHz and clk_core at
-120.24 MHz), run on the files of this section on top of commit 913da01 for seeds 1 to 3. The
-results are given in the following table.
+120.24 MHz), run on the files of this section for seeds 1 to 3 (the register engine, both bridge
+halves, board_regs and trunc_counters as committed after 2b6a8a4). The results are given in the
+following table.
 
 ====  ===========  ===========
 Seed  clk_eth      clk_core
 ====  ===========  ===========
-1     144.89 MHz   149.72 MHz
-2     145.77 MHz   147.67 MHz
-3     144.11 MHz   139.35 MHz
+1     151.91 MHz   157.33 MHz
+2     150.42 MHz   157.11 MHz
+3     140.37 MHz   152.91 MHz
 ====  ===========  ===========
 
-The margins are 15 to 17 percent at 125 MHz and 16 to 25 percent at 120.24 MHz, short of the third
-that the flow aims at. The worst Ethernet path of seed 3 runs from the board register decode to
-the read word, with 5.10 ns of its 6.94 ns in routing. Seed 1 used 5,068 TRELLIS_COMB (6 percent), 2,844 TRELLIS_FF, 12
-TRELLIS_RAMW and 6 DP16KD. The block RAMs hold the request slots, the result words, the response
-buffers, the two crossing memories and the counter totals. Cross-clock paths are not constrained
+The margins are 12 to 22 percent at 125 MHz and 27 to 31 percent at 120.24 MHz, short of the third
+that the flow aims at. The worst Ethernet paths run from the response word into the wrapper's
+output fold and from the slot RAM output into the bridge's store word. Seed 1 used 5,122
+TRELLIS_COMB (6 percent), 3,161 TRELLIS_FF, 15 TRELLIS_RAMW and 6 DP16KD. The block RAMs hold the
+request slots, the result words, the response buffers, the two crossing memories and the counter
+totals. Cross-clock paths are not constrained
 by the run, and their routed delays are not bounded.
 
 7 Verification

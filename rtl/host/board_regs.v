@@ -106,10 +106,12 @@ module board_regs #(
                      RELEASE = 2'd3;
 
     reg  [1:0]  state;
+    reg         forward;
     reg  [31:0] scratch;
 
     initial begin
         state            = IDLE;
+        forward          = 1'b0;
         scratch          = 32'd0;
         board_reg_done   = 1'b0;
         board_reg_status = PORT_OK;
@@ -146,7 +148,9 @@ module board_regs #(
         counter    <= counters[32*address[3:0] +: 32];
     end
 
-    assign ro_reg_valid = (state == FORWARD);
+    // forward is set exactly while the state is FORWARD, so the readout
+    // block sees its request straight from a flip-flop
+    assign ro_reg_valid = forward;
     assign ro_reg_write = write;
     assign ro_reg_addr  = address;
     assign ro_reg_wdata = wdata;
@@ -161,6 +165,7 @@ module board_regs #(
             board_reg_reason <= reason;
             board_reg_rdata  <= rdata;
             state            <= RELEASE;
+            forward          <= 1'b0;
         end
     endtask
 
@@ -184,6 +189,7 @@ module board_regs #(
 
         if (rst) begin
             state          <= IDLE;
+            forward        <= 1'b0;
             scratch        <= 32'd0;
             phy_hold_reset <= 1'b0;
         end else case (state)
@@ -196,8 +202,10 @@ module board_regs #(
                     if (is_readout) begin
                         if (ro_reg_in_reset)
                             answer(PORT_REFUSED, REASON_IN_RESET, 32'd0);
-                        else
-                            state <= FORWARD;
+                        else begin
+                            state   <= FORWARD;
+                            forward <= 1'b1;
+                        end
                     end else if (is_counter) begin
                         if (write) refuse_access;
                         else       answer(PORT_OK, 8'd0, counter);

@@ -58,12 +58,20 @@ module reg_bridge_core #(
     localparam [1:0] PORT_OK          = 2'd0,
                      PORT_BAD_ADDRESS = 2'd1;
 
-    localparam [2:0] IDLE   = 3'd0,
-                     HELD   = 3'd1,
-                     FETCH  = 3'd2,
-                     LOAD   = 3'd3,
-                     ACCESS = 3'd4,
-                     FINISH = 3'd5;
+    // One-hot state
+    localparam S_IDLE   = 0,
+               S_HELD   = 1,
+               S_FETCH  = 2,
+               S_LOAD   = 3,
+               S_ACCESS = 4,
+               S_FINISH = 5;
+
+    localparam [5:0] IDLE   = 6'b000001,
+                     HELD   = 6'b000010,
+                     FETCH  = 6'b000100,
+                     LOAD   = 6'b001000,
+                     ACCESS = 6'b010000,
+                     FINISH = 6'b100000;
 
     localparam [4:0] HOLD = HOLD_CYCLES;
 
@@ -143,13 +151,15 @@ module reg_bridge_core #(
     // ------------------------------------------------------------------------
     // Transfer execution
     // ------------------------------------------------------------------------
-    reg  [2:0]  state;
+    reg  [5:0]  state;
     reg  [3:0]  tag;
     reg         flush;
     reg  [31:0] address;
     reg  [6:0]  count;
+    reg  [6:0]  read_count;
     reg  [7:0]  status;
     reg  [6:0]  answer_count;
+    reg         last;
 
     initial begin
         state             = IDLE;
@@ -157,8 +167,10 @@ module reg_bridge_core #(
         flush             = 1'b0;
         address           = 32'd0;
         count             = 7'd0;
+        read_count        = 7'd0;
         status            = STATUS_OK;
         answer_count      = 7'd0;
+        last              = 1'b0;
         index             = 6'd0;
         answer_write      = 1'b0;
         answer_index      = 6'd0;
@@ -175,10 +187,9 @@ module reg_bridge_core #(
         core_reg_wdata    = 32'd0;
     end
 
-    wire busy    = (state != IDLE);
-    wire capture = ~closed & request_seen & ~bridge_take & ~busy;
+    wire busy        = ~state[S_IDLE];
+    wire capture     = ~closed & request_seen & ~bridge_take & ~busy;
     wire answer_free = ~bridge_ack & ~taken_seen;
-    wire last    = ({1'b0, index} + 7'd1 == count);
 
     // Take stays high while the transfer is in use, so the Ethernet half
     // writes no new words into the request RAM before it is done.
@@ -191,71 +202,78 @@ module reg_bridge_core #(
     always @(posedge clk)
         if (taken_seen)
             bridge_ack <= 1'b0;
-        else if (state == FINISH & ~closed) begin
+        else if (state[S_FINISH] & ~closed) begin
             bridge_ack        <= 1'b1;
             bridge_ack_tag    <= tag;
             bridge_ack_flush  <= flush;
-            bridge_ack_status <= status;
-            bridge_ack_count  <= answer_count;
+            bridge_ack_status <= flush ? STATUS_OK : status;
+            bridge_ack_count  <= flush ? 7'd0 : answer_count;
         end
 
+    // The word count of a read and the last-word flag are settled before
+    // the access, because index and count hold from FETCH to ACCESS. Status
+    // and answer count are written at every answer of the core port, the
+    // last one standing, so the capture leaves them alone. A flush, which
+    // runs no word, answers OK with no words.
     always @(posedge clk) begin
         answer_write <= 1'b0;
 
         if (closed) begin
             state          <= IDLE;
             core_reg_valid <= 1'b0;
-        end else case (state)
-            IDLE:
+        end else (* parallel_case *) case (1'b1)
+            state[S_IDLE]:
                 if (capture) begin
                     tag            <= bridge_request_tag;
                     flush          <= bridge_request_flush;
                     core_reg_write <= bridge_request_write;
                     address        <= bridge_request_address;
                     count          <= bridge_request_count;
+                    read_count     <= bridge_request_write ? 7'd0 : bridge_request_count;
                     index          <= 6'd0;
-                    status         <= STATUS_OK;
-                    answer_count   <= 7'd0;
                     state          <= HELD;
                 end
 
             // A transfer may be taken while the previous answer is still
             // crossing, but it runs only after that answer has been taken,
             // so answers leave in the order of their transfers.
-            HELD:
+            state[S_HELD]:
                 if (answer_free)
                     state <= flush ? FINISH : FETCH;
 
             // The request RAM output is registered before the access, so
             // the block RAM's slow output drives no logic
-            FETCH: begin
+            state[S_FETCH]: begin
                 core_reg_addr <= address + {26'd0, index};
+                last          <= ({1'b0, index} + 7'd1 == count);
                 state         <= LOAD;
             end
 
-            LOAD: begin
+            state[S_LOAD]: begin
                 core_reg_valid <= 1'b1;
                 core_reg_wdata <= request_word;
                 state          <= ACCESS;
             end
 
-            ACCESS:
+            state[S_ACCESS]:
                 if (core_reg_done) begin
                     core_reg_valid <= 1'b0;
                     if (core_reg_status == PORT_OK) begin
                         answer_write <= ~core_reg_write;
                         answer_index <= index;
                         answer_word  <= core_reg_rdata;
-                        if (last) begin
-                            answer_count <= core_reg_write ? 7'd0 : count;
-                            state        <= FINISH;
-                        end else begin
+                        status       <= STATUS_OK;
+                        answer_count <= read_count;
+                        if (last)
+                            state <= FINISH;
+                        else begin
                             index <= index + 6'd1;
                             state <= FETCH;
                         end
                     end else if (core_reg_status == PORT_BAD_ADDRESS) begin
-                        status <= STATUS_BAD_ADDRESS;
-                        state  <= FINISH;
+                        status       <= STATUS_BAD_ADDRESS;
+                        answer_count <= 7'd0;
+                        state        <= FINISH;
                     end else begin
                         answer_write <= 1'b1;
                         answer_index <= 6'd0;
@@ -266,7 +284,7 @@ module reg_bridge_core #(
                     end
                 end
 
-            FINISH:
+            state[S_FINISH]:
                 state <= IDLE;
 
             default: state <= IDLE;

@@ -68,6 +68,7 @@ module reg_bridge_eth #(
                      FLUSH   = 3'd6;
 
     localparam [16:0] LAST_TICK = TIMEOUT_CYCLES - 1;
+    localparam [16:0] NEAR_TICK = LAST_TICK - 17'd1;
     localparam [4:0]  GUARD     = GUARD_CYCLES;
 
     // ------------------------------------------------------------------------
@@ -94,29 +95,41 @@ module reg_bridge_eth #(
     // State
     // ------------------------------------------------------------------------
     reg  [2:0]  state;
+    reg  [6:0]  phase;
     reg  [3:0]  tag;
     reg  [4:0]  guard;
+    reg         guard_zero;
     reg  [16:0] timer;
+    reg         expired;
     reg         flush_pending;
+    reg         reset_pending;
     reg         write;
     reg  [31:0] address;
     reg  [6:0]  count;
     reg  [6:0]  step;
+    reg         step_end;
     reg         step_valid;
     reg  [5:0]  step_index;
+    reg         raised;
 
     initial begin
         state                  = FLUSH;
+        phase                  = 7'd1 << FLUSH;
         tag                    = 4'd0;
         guard                  = 5'd0;
+        guard_zero             = 1'b1;
         timer                  = 17'd0;
+        expired                = (LAST_TICK == 17'd0);
         flush_pending          = 1'b1;
+        reset_pending          = 1'b0;
         write                  = 1'b0;
         address                = 32'd0;
         count                  = 7'd0;
         step                   = 7'd0;
+        step_end               = 1'b1;
         step_valid             = 1'b0;
         step_index             = 6'd0;
+        raised                 = 1'b0;
         fetch_index            = 6'd0;
         result_write           = 1'b0;
         result_index           = 6'd0;
@@ -142,12 +155,40 @@ module reg_bridge_eth #(
     assign blocked       = (state == BLOCKED);
     assign core_in_reset = reset_mark;
 
-    wire channel_free = ~bridge_request & ~take_seen & (guard == 5'd0);
+    // ------------------------------------------------------------------------
+    // Acknowledge fields, compared one cycle ahead
+    // ------------------------------------------------------------------------
+
+    // The acknowledge fields hold from the rise of bridge_ack until the
+    // Ethernet half has taken it, and the synchronizer delays ack_seen by two
+    // cycles, so the fields are already stable in the cycle before ack_seen
+    // rises. The tag compare is registered there against both the tag and
+    // its successor, and the one that the tag register now holds is chosen,
+    // so a tag raised in the same cycle is followed exactly.
+    reg answer_same, answer_next, flush_same, flush_next;
+
+    initial begin
+        answer_same = 1'b0;
+        answer_next = 1'b0;
+        flush_same  = 1'b0;
+        flush_next  = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        answer_same <= ~bridge_ack_flush & ((bridge_ack_tag == tag) | (TAG_CHECK == 0));
+        answer_next <= ~bridge_ack_flush & ((bridge_ack_tag == tag + 4'd1) | (TAG_CHECK == 0));
+        flush_same  <= bridge_ack_flush & (bridge_ack_tag == tag);
+        flush_next  <= bridge_ack_flush & (bridge_ack_tag == tag + 4'd1);
+    end
+
     wire ack_event    = ack_seen & ~bridge_ack_taken;
-    wire tag_match    = (bridge_ack_tag == tag) | (TAG_CHECK == 0);
-    wire reset_event  = reset_mark & ~bridge_reset_seen & (state != TAKE);
-    wire expired      = (timer == LAST_TICK);
+    wire answer_match = raised ? answer_next : answer_same;
+    wire flush_match  = raised ? flush_next : flush_same;
+    wire accept       = ack_event & answer_match;
+    wire channel_free = ~bridge_request & ~take_seen & guard_zero;
+    wire reset_event  = reset_pending & ~phase[TAKE];
     wire untaken      = bridge_request & ~take_seen;
+    wire give_up      = reset_pending | expired;
 
     // ------------------------------------------------------------------------
     // Request channel and reset acknowledge
@@ -157,86 +198,113 @@ module reg_bridge_eth #(
     // of either half while the core half has not taken it.
     wire withdraw = untaken & (rst | reset_event);
     wire raise    = ~rst & channel_free & ~reset_mark &
-                    (((state == COPY) & (step == count) & ~step_valid & ~expired) |
-                     ((state == FLUSH) & flush_pending));
+                    ((phase[COPY] & step_end & ~step_valid & ~expired) |
+                     (phase[FLUSH] & flush_pending));
 
     always @(posedge clk) begin
-        if (guard != 5'd0)
-            guard <= guard - 5'd1;
+        raised <= 1'b0;
+
+        if (~guard_zero) begin
+            guard      <= guard - 5'd1;
+            guard_zero <= (guard == 5'd1);
+        end
 
         if (bridge_request & take_seen)
             bridge_request <= 1'b0;
         else if (withdraw) begin
             bridge_request <= 1'b0;
             guard          <= GUARD;
+            guard_zero     <= (GUARD == 5'd0);
         end else if (raise) begin
             bridge_request         <= 1'b1;
             bridge_request_tag     <= tag + 4'd1;
-            bridge_request_flush   <= (state == FLUSH);
+            bridge_request_flush   <= phase[FLUSH];
             bridge_request_write   <= write;
             bridge_request_address <= address;
             bridge_request_count   <= count;
             tag                    <= tag + 4'd1;
+            raised                 <= 1'b1;
         end
 
         if (~reset_mark)
             bridge_reset_seen <= 1'b0;
         else if (rst | reset_event)
             bridge_reset_seen <= 1'b1;
+
+        // Registered copy of reset_mark & ~bridge_reset_seen
+        reset_pending <= sync_first[2] & ~(reset_mark & (bridge_reset_seen | rst | reset_event));
     end
 
     // ------------------------------------------------------------------------
     // Acknowledge channel
     // ------------------------------------------------------------------------
-    reg discard;
-    always @(*) begin
-        discard = 1'b0;
-        if (ack_event)
-            case (state)
-                WAIT:    discard = bridge_ack_flush | ~tag_match;
-                TAKE:    discard = 1'b0;
-                default: discard = 1'b1;
-            endcase
-    end
+    wire discard = ack_event & ~(phase[TAKE] | (phase[WAIT] & answer_match));
 
     always @(posedge clk)
         if (~ack_seen)
             bridge_ack_taken <= 1'b0;
-        else if (~rst & (discard | ((state == TAKE) & (step == count) & ~step_valid)))
+        else if (~rst & (discard | (phase[TAKE] & step_end & ~step_valid)))
             bridge_ack_taken <= 1'b1;
+
+    // ------------------------------------------------------------------------
+    // Answer to the execute stage
+    // ------------------------------------------------------------------------
+
+    // done_status and done_count are valid with done only. They follow the
+    // state in every cycle: a transfer that ends in TAKE answers with the
+    // acknowledge, and one that ends in any other state has timed out or
+    // met a core reset. This keeps the end decision off their load path.
+    always @(posedge clk) begin
+        done_status <= phase[TAKE] ? bridge_ack_status : STATUS_TIMEOUT_UNKNOWN;
+        done_count  <= phase[TAKE] ? bridge_ack_count  : 7'd0;
+    end
 
     // ------------------------------------------------------------------------
     // Transfer sequence
     // ------------------------------------------------------------------------
+
+    // The state is also kept one-hot in phase, which the decisions read, so
+    // that none of them decodes the state. step_end and expired are kept
+    // equal to step == count and timer == LAST_TICK wherever those move.
+    task enter;
+        input [2:0] next;
+        begin
+            state <= next;
+            phase <= 7'd1 << next;
+        end
+    endtask
+
     always @(posedge clk) begin
         done               <= 1'b0;
         result_write       <= 1'b0;
         bridge_store_write <= 1'b0;
 
         if (rst) begin
-            state         <= FLUSH;
+            enter(FLUSH);
             flush_pending <= 1'b1;
             step_valid    <= 1'b0;
-        end else case (state)
-            IDLE:
+        end else (* parallel_case *) case (1'b1)
+            phase[IDLE]:
                 if (start) begin
-                    state   <= START;
-                    write   <= start_write;
-                    address <= start_address;
-                    count   <= start_count;
-                    timer   <= 17'd0;
+                    enter(START);
+                    write    <= start_write;
+                    address  <= start_address;
+                    count    <= start_count;
+                    step_end <= (step == start_count);
+                    timer    <= 17'd0;
+                    expired  <= (LAST_TICK == 17'd0);
                 end
 
-            START: begin
-                timer <= timer + 17'd1;
-                if (reset_event | expired) begin
-                    done        <= 1'b1;
-                    done_status <= STATUS_TIMEOUT_UNKNOWN;
-                    done_count  <= 7'd0;
-                    state       <= IDLE;
+            phase[START]: begin
+                timer   <= timer + 17'd1;
+                expired <= (timer == NEAR_TICK);
+                if (give_up) begin
+                    done <= 1'b1;
+                    enter(IDLE);
                 end else if (channel_free & ~reset_mark) begin
-                    state       <= COPY;
+                    enter(COPY);
                     step        <= write ? 7'd0 : count;
+                    step_end    <= ~write | (count == 7'd0);
                     step_valid  <= 1'b0;
                     fetch_index <= 6'd0;
                 end
@@ -244,83 +312,79 @@ module reg_bridge_eth #(
 
             // Write words move from the request slot into the crossing RAM,
             // one per cycle behind the slot's read latency
-            COPY: begin
+            phase[COPY]: begin
                 timer              <= timer + 17'd1;
-                step_valid         <= (step != count);
+                expired            <= (timer == NEAR_TICK);
+                step_valid         <= ~step_end;
                 step_index         <= step[5:0];
                 bridge_store_write <= step_valid;
                 bridge_store_index <= step_index;
                 bridge_store_word  <= fetch_word;
-                if (step != count) begin
+                if (~step_end) begin
                     step        <= step + 7'd1;
+                    step_end    <= (step + 7'd1 == count);
                     fetch_index <= step[5:0] + 6'd1;
                 end
-                if (reset_event | expired) begin
-                    done        <= 1'b1;
-                    done_status <= STATUS_TIMEOUT_UNKNOWN;
-                    done_count  <= 7'd0;
-                    state       <= IDLE;
+                if (give_up) begin
+                    done <= 1'b1;
+                    enter(IDLE);
                 end else if (raise) begin
-                    state <= WAIT;
-                    timer <= 17'd0;
+                    enter(WAIT);
+                    timer   <= 17'd0;
+                    expired <= (LAST_TICK == 17'd0);
                 end
             end
 
-            WAIT: begin
-                timer <= timer + 17'd1;
-                if (ack_event & ~bridge_ack_flush & tag_match) begin
-                    state              <= TAKE;
+            phase[WAIT]: begin
+                timer   <= timer + 17'd1;
+                expired <= (timer == NEAR_TICK);
+                if (accept) begin
+                    enter(TAKE);
                     count              <= bridge_ack_count;
                     step               <= 7'd0;
+                    step_end           <= (bridge_ack_count == 7'd0);
                     step_valid         <= 1'b0;
                     bridge_fetch_index <= 6'd0;
-                end else if (reset_event) begin
-                    done        <= 1'b1;
-                    done_status <= STATUS_TIMEOUT_UNKNOWN;
-                    done_count  <= 7'd0;
-                    state       <= IDLE;
+                end else if (reset_pending) begin
+                    done <= 1'b1;
+                    enter(IDLE);
                 end else if (expired) begin
-                    done        <= 1'b1;
-                    done_status <= STATUS_TIMEOUT_UNKNOWN;
-                    done_count  <= 7'd0;
-                    state       <= BLOCKED;
+                    done <= 1'b1;
+                    enter(BLOCKED);
                 end
             end
 
             // Read words move from the crossing RAM into the result RAM
-            TAKE: begin
-                step_valid   <= (step != count);
+            phase[TAKE]: begin
+                step_valid   <= ~step_end;
                 step_index   <= step[5:0];
                 result_write <= step_valid;
                 result_index <= step_index;
                 result_word  <= bridge_fetch_word;
-                if (step != count) begin
+                if (~step_end) begin
                     step               <= step + 7'd1;
+                    step_end           <= (step + 7'd1 == count);
                     bridge_fetch_index <= step[5:0] + 6'd1;
                 end else if (~step_valid) begin
-                    done        <= 1'b1;
-                    done_status <= bridge_ack_status;
-                    done_count  <= bridge_ack_count;
-                    state       <= IDLE;
+                    done <= 1'b1;
+                    enter(IDLE);
                 end
             end
 
-            BLOCKED:
-                if (ack_event & ~bridge_ack_flush & tag_match)
-                    state <= IDLE;
-                else if (reset_event)
-                    state <= IDLE;
+            phase[BLOCKED]:
+                if (accept | reset_event)
+                    enter(IDLE);
 
-            FLUSH: begin
+            phase[FLUSH]: begin
                 if (raise)
                     flush_pending <= 1'b0;
                 if (reset_event)
                     flush_pending <= 1'b1;
-                else if (ack_event & bridge_ack_flush & (bridge_ack_tag == tag) & ~flush_pending)
-                    state <= IDLE;
+                else if (ack_event & flush_match & ~flush_pending)
+                    enter(IDLE);
             end
 
-            default: state <= FLUSH;
+            default: enter(FLUSH);
         endcase
     end
 

@@ -189,6 +189,9 @@ module reg_engine #(
     reg  [MAP_RANGES-1:0] range_match;
     reg  [2:0]  range_region;
     reg  [31:0] range_end;
+    reg  [32:0] last_word;
+    reg         hello_checked;
+    reg         malformed_checked;
     reg  [RECORD_BITS-1:0] parse_record;
 
     reg         slot_write;
@@ -212,7 +215,6 @@ module reg_engine #(
     wire [13:0] expected   = (header_opcode == OP_WRITE) ? {6'd0, header_count} : 14'd0;
     wire        malformed  = ~hello & (ragged | ((header_opcode != OP_READ) & (header_opcode != OP_WRITE)) |
                                        ~count_ok | (body_words != expected));
-    wire [32:0] last_word  = {1'b0, header_address} + {25'd0, header_count} - 33'd1;
     wire        mapped     = (range_region != REGION_NONE) & (last_word <= {1'b0, range_end});
 
     reg     [66:0]           entry;
@@ -231,9 +233,16 @@ module reg_engine #(
         end
     end
 
+    // The header and the body count hold from the cycle after the last
+    // byte to P_CHECK, so the last word and the format checks are
+    // registered in P_MATCH, next to the range match, and only the end
+    // compare is left for P_CHECK
     always @(posedge clk) begin
+        last_word                 <= {1'b0, header_address} + {25'd0, header_count} - 33'd1;
         range_match               <= match;
         {range_region, range_end} <= selected;
+        hello_checked             <= hello;
+        malformed_checked         <= malformed;
     end
 
     always @(posedge clk) begin
@@ -288,7 +297,7 @@ module reg_engine #(
                 end else begin
                     parse_record <= {parse_source, header_session, header_sequence, header_opcode,
                                      header_count, header_address, parse_slot,
-                                     hello, malformed, ~mapped, range_region};
+                                     hello_checked, malformed_checked, ~mapped, range_region};
                     parse_state  <= P_FULL;
                 end
 
@@ -391,18 +400,25 @@ module reg_engine #(
     // the destination
     localparam JOB_BITS = 1 + 1 + 16 + 8 + 8 + 7 + 32 + 32 + 96;
 
-    reg  [JOB_BITS-1:0] queue_job [0:1];
+    // Two entries written only from the push data, with a head and a tail
+    // pointer, so a pop moves no job
+    reg  [JOB_BITS-1:0] queue_job   [0:1];
+    reg  [8:0]          queue_final [0:1];
     reg  [1:0]          queue_count;
+    reg  [1:0]          queue_held;
+    reg                 queue_head;
+    reg                 queue_tail;
     wire                queue_pop;
+    wire                queue_full = queue_count[1];
 
-    wire job0_buffer = queue_job[0][JOB_BITS-1];
-    wire job0_index  = queue_job[0][JOB_BITS-2];
-    wire job1_buffer = queue_job[1][JOB_BITS-1];
-    wire job1_index  = queue_job[1][JOB_BITS-2];
+    wire entry0_buffer = queue_job[0][JOB_BITS-1];
+    wire entry0_index  = queue_job[0][JOB_BITS-2];
+    wire entry1_buffer = queue_job[1][JOB_BITS-1];
+    wire entry1_index  = queue_job[1][JOB_BITS-2];
 
     // Buffers named by a queued or transmitting job
-    wire [1:0] referenced = ({2{(queue_count != 2'd0) & job0_buffer}} & {job0_index, ~job0_index}) |
-                            ({2{(queue_count == 2'd2) & job1_buffer}} & {job1_index, ~job1_index});
+    wire [1:0] referenced = ({2{queue_held[0] & entry0_buffer}} & {entry0_index, ~entry0_index}) |
+                            ({2{queue_held[1] & entry1_buffer}} & {entry1_index, ~entry1_index});
 
     // ========================================================================
     // Execute
@@ -424,7 +440,11 @@ module reg_engine #(
     wire        execute_bad      = execute_record[4];
     wire        execute_unmapped = execute_record[3];
     wire [2:0]  execute_region   = execute_record[2:0];
-    wire        execute_write    = (execute_opcode == OP_WRITE);
+
+    // Decoded with the record, so the port answers pass no region decode
+    reg         execute_write;
+    reg  [3:0]  execute_target;
+    reg         execute_spy;
 
     localparam [2:0] X_START  = 3'd0,
                      X_FETCH  = 3'd1,
@@ -435,6 +455,7 @@ module reg_engine #(
 
     reg  [2:0]  execute_state;
     reg  [5:0]  execute_index;
+    reg         execute_last;
     reg  [7:0]  execute_status;
     reg  [6:0]  execute_words;
     reg         port_valid;
@@ -460,22 +481,19 @@ module reg_engine #(
     reg  [1:0]  port_status;
     reg  [7:0]  port_reason;
     reg  [31:0] port_rdata;
+    // execute_target is one-hot: board, always-on, flash, and any other
+    // region, which reads the spy port
     always @(*)
-        case (execute_region)
-            REGION_BOARD: {port_done, port_status, port_reason, port_rdata} =
-                          {board_reg_done, board_reg_status, board_reg_reason, board_reg_rdata};
-            REGION_AON:   {port_done, port_status, port_reason, port_rdata} =
-                          {aon_reg_done, aon_reg_status, aon_reg_reason, aon_reg_rdata};
-            REGION_FLASH: {port_done, port_status, port_reason, port_rdata} =
-                          {fl_reg_done, fl_reg_status, fl_reg_reason, fl_reg_rdata};
-            default:      {port_done, port_status, port_reason, port_rdata} =
-                          {spy_reg_done, spy_reg_status, spy_reg_reason, spy_reg_rdata};
-        endcase
+        {port_done, port_status, port_reason, port_rdata} =
+            ({43{execute_target[0]}} & {board_reg_done, board_reg_status, board_reg_reason, board_reg_rdata}) |
+            ({43{execute_target[1]}} & {aon_reg_done, aon_reg_status, aon_reg_reason, aon_reg_rdata}) |
+            ({43{execute_target[2]}} & {fl_reg_done, fl_reg_status, fl_reg_reason, fl_reg_rdata}) |
+            ({43{execute_target[3]}} & {spy_reg_done, spy_reg_status, spy_reg_reason, spy_reg_rdata});
 
-    assign board_reg_valid = port_valid & (execute_region == REGION_BOARD);
-    assign aon_reg_valid   = port_valid & (execute_region == REGION_AON);
-    assign fl_reg_valid    = port_valid & (execute_region == REGION_FLASH);
-    assign spy_reg_valid   = port_valid & (execute_region == REGION_SPY);
+    assign board_reg_valid = port_valid & execute_target[0];
+    assign aon_reg_valid   = port_valid & execute_target[1];
+    assign fl_reg_valid    = port_valid & execute_target[2];
+    assign spy_reg_valid   = port_valid & execute_spy;
     assign board_reg_write = execute_write;
     assign aon_reg_write   = execute_write;
     assign fl_reg_write    = execute_write;
@@ -578,16 +596,15 @@ module reg_engine #(
     reg  [31:0] buffer_write_word;
 
     wire commit_target = stored_valid ? ~stored : 1'b0;
-    wire commit_start  = commit_valid & ~commit_copying & ~referenced[commit_target] &
-                         (queue_count != 2'd2);
-    assign commit_push = commit_copied & (queue_count != 2'd2);
+    wire commit_start  = commit_valid & ~commit_copying & ~referenced[commit_target] & ~queue_full;
+    assign commit_push = commit_copied & ~queue_full;
 
     // ========================================================================
     // Stage moves
     // ========================================================================
     wire stalled       = (DECIDE_STALL != 0) & (execute_valid | commit_valid);
     assign decide_job   = decide_valid & decided & ~stalled & (answer != ANSWER_EXECUTE) &
-                         (queue_count != 2'd2) & ~((DECIDE_STALL == 0) & commit_push);
+                         ~queue_full & ~((DECIDE_STALL == 0) & commit_push);
     assign decide_issue = decide_valid & decided & ~stalled & (answer == ANSWER_EXECUTE) & ~execute_valid;
     wire execute_leave = execute_valid & (execute_state == X_DONE) & ~commit_valid;
 
@@ -629,6 +646,13 @@ module reg_engine #(
 
             if (decide_issue) begin
                 execute_record <= decide_record;
+                execute_write  <= (decide_opcode == OP_WRITE);
+                execute_target <= {decide_region != REGION_BOARD && decide_region != REGION_AON &&
+                                   decide_region != REGION_FLASH,
+                                   decide_region == REGION_FLASH,
+                                   decide_region == REGION_AON,
+                                   decide_region == REGION_BOARD};
+                execute_spy    <= (decide_region == REGION_SPY);
                 execute_valid  <= 1'b1;
             end else if (execute_leave)
                 execute_valid <= 1'b0;
@@ -664,9 +688,12 @@ module reg_engine #(
                         execute_state <= X_FETCH;
                 end
 
-            // The slot RAM output is registered before the access
+            // The slot RAM output is registered before the access. Index
+            // and count hold until the access ends, so the last-word compare
+            // is registered here as well.
             X_FETCH: begin
                 port_addr     <= execute_address + {26'd0, execute_index};
+                execute_last  <= ({1'b0, execute_index} + 7'd1 == execute_count);
                 execute_state <= X_LOAD;
             end
 
@@ -683,7 +710,7 @@ module reg_engine #(
                         result_write <= ~execute_write;
                         result_index <= execute_index;
                         result_word  <= port_rdata;
-                        if ({1'b0, execute_index} + 7'd1 == execute_count) begin
+                        if (execute_last) begin
                             execute_words <= execute_write ? 7'd0 : execute_count;
                             execute_state <= X_DONE;
                         end else begin
@@ -786,41 +813,57 @@ module reg_engine #(
     // Queue
     // ------------------------------------------------------------------------
     // A decision is pushed only while the queue has room, so commit_copied
-    // alone can choose the pushed job, and the count stays out of the wide
-    // job select. The jobs need no reset because the count has one.
-    wire                push     = commit_push | decide_job;
-    wire [JOB_BITS-1:0] push_job = commit_copied ? commit_job_word : decide_job_word;
+    // alone can choose the pushed job. The entries need no reset because
+    // the held flags have one.
+    wire                push       = commit_push | decide_job;
+    wire [JOB_BITS-1:0] push_job   = commit_copied ? commit_job_word : decide_job_word;
+    wire [8:0]          push_final = {push_job[JOB_BITS-35 -: 7], 2'b00} + 9'd12;
 
     always @(posedge clk) begin
-        if (queue_pop)
-            queue_job[0] <= queue_job[1];
         if (push) begin
-            if (queue_count == 2'd0 || (queue_count == 2'd1 && queue_pop))
-                queue_job[0] <= push_job;
-            else
-                queue_job[1] <= push_job;
+            queue_job[queue_tail]   <= push_job;
+            queue_final[queue_tail] <= push_final;
         end
 
-        if (rst)
+        if (rst) begin
             queue_count <= 2'd0;
-        else
+            queue_held  <= 2'b00;
+            queue_head  <= 1'b0;
+            queue_tail  <= 1'b0;
+        end else begin
             queue_count <= queue_count + {1'b0, push} - {1'b0, queue_pop};
+            if (queue_pop)
+                queue_held[queue_head] <= 1'b0;
+            if (push)
+                queue_held[queue_tail] <= 1'b1;
+            queue_head <= queue_head ^ queue_pop;
+            queue_tail <= queue_tail ^ push;
+        end
     end
 
     // ========================================================================
     // Transmit
     // ========================================================================
-    wire [15:0] job_sequence = queue_job[0][JOB_BITS-3 -: 16];
-    wire [7:0]  job_opcode   = queue_job[0][JOB_BITS-19 -: 8];
-    wire [7:0]  job_status   = queue_job[0][JOB_BITS-27 -: 8];
-    wire [6:0]  job_count    = queue_job[0][JOB_BITS-35 -: 7];
-    wire [31:0] job_address  = queue_job[0][JOB_BITS-42 -: 32];
-    wire [31:0] job_word     = queue_job[0][JOB_BITS-74 -: 32];
-    wire [95:0] job_source   = queue_job[0][95:0];
+    // The head job is copied while the transmitter is idle. The head cannot
+    // change between that copy and the end of the datagram, because a pop
+    // needs a datagram in flight and a push into an empty queue starts
+    // none in the same cycle.
+    reg  [JOB_BITS-1:0] send_job;
+    reg  [8:0]          send_final;
+    reg                 send_at_final;
+
+    wire [15:0] job_sequence = send_job[JOB_BITS-3 -: 16];
+    wire [7:0]  job_opcode   = send_job[JOB_BITS-19 -: 8];
+    wire [7:0]  job_status   = send_job[JOB_BITS-27 -: 8];
+    wire [6:0]  job_count    = send_job[JOB_BITS-35 -: 7];
+    wire [31:0] job_address  = send_job[JOB_BITS-42 -: 32];
+    wire [31:0] job_word     = send_job[JOB_BITS-74 -: 32];
+    wire [95:0] job_source   = send_job[95:0];
+    wire        job_buffer   = send_job[JOB_BITS-1];
+    wire        job_index    = send_job[JOB_BITS-2];
 
     reg         sending;
     reg  [8:0]  send_byte;
-    reg  [8:0]  send_final;
     reg  [31:0] send_word;
     reg  [5:0]  fetch_word_index;
     wire [31:0] buffer_word;
@@ -831,7 +874,7 @@ module reg_engine #(
         .write_address (buffer_write_address),
         .write_data    (buffer_write_word),
         .read_clk      (clk),
-        .read_address  ({job0_index, fetch_word_index}),
+        .read_address  ({job_index, fetch_word_index}),
         .read_data     (buffer_word)
     );
 
@@ -840,7 +883,7 @@ module reg_engine #(
     wire       word_end   = (send_byte >= 9'd12) & (send_byte[1:0] == 2'd0);
 
     assign rs_valid    = sending;
-    assign rs_last     = (send_byte == send_final);
+    assign rs_last     = send_at_final;
     assign rs_length   = {7'd0, send_total};
     assign rs_dst_mac  = job_source[95:48];
     assign rs_dst_ip   = job_source[47:16];
@@ -873,24 +916,31 @@ module reg_engine #(
 
     // The next data word is loaded as the last byte of the previous one
     // leaves; its buffer read was issued at least four cycles earlier.
+    // send_at_final is kept equal to send_byte == send_final. A job's final
+    // byte is 12 or more, so the flag is clear after a load or a restart.
     always @(posedge clk)
         if (rst) begin
-            sending   <= 1'b0;
-            send_byte <= 9'd0;
+            sending       <= 1'b0;
+            send_byte     <= 9'd0;
+            send_at_final <= (send_final == 9'd0);
         end else if (!sending) begin
+            send_job         <= queue_job[queue_head];
             send_byte        <= 9'd0;
-            send_final       <= send_total - 9'd1;
+            send_final       <= queue_final[queue_head];
+            send_at_final    <= 1'b0;
             fetch_word_index <= 6'd0;
-            sending          <= (queue_count != 2'd0) & ~queue_pop;
+            sending          <= queue_held[queue_head] & ~queue_pop;
         end else if (send_take) begin
-            send_byte <= send_byte + 9'd1;
+            send_byte     <= send_byte + 9'd1;
+            send_at_final <= (send_byte + 9'd1 == send_final);
             if (word_end) begin
-                send_word        <= job0_buffer ? buffer_word : job_word;
+                send_word        <= job_buffer ? buffer_word : job_word;
                 fetch_word_index <= fetch_word_index + 6'd1;
             end
             if (rs_last) begin
                 sending          <= 1'b0;
                 send_byte        <= 9'd0;
+                send_at_final    <= 1'b0;
                 fetch_word_index <= 6'd0;
             end
         end

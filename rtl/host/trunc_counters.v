@@ -6,8 +6,14 @@
 // counter per cycle, 64 cycles a round, and adds its accumulator into the
 // 32-bit total in block RAM. A counter gains at most 3 per crossing, so an
 // accumulator holds at most 66 between two visits, and 132 after the 64
-// cycles of a clear. A read stops the flusher for ten cycles, lets the
+// cycles of a clear. A read stops the flusher for nine cycles, lets the
 // pipeline drain and returns total plus accumulator.
+
+// The increments are registered on entry, because they arrive from all over
+// the trigger core. A read adds the registered increment of its counter to
+// the accumulator, so it returns the same sum as a count without the
+// register. A flush may take the accumulator without that increment, which
+// moves a count between accumulator and total but never changes their sum.
 
 module trunc_counters (
     input  wire         clk,
@@ -34,22 +40,31 @@ module trunc_counters (
     // ========================================================================
     // Accumulators
     // ========================================================================
-    reg  [7:0] accumulator [0:63];
-    reg        flushing;
-    reg  [5:0] flush_index;
-    reg        clearing;
+    wire         restart = rst | clear;
+    reg  [127:0] pending;
+    reg  [7:0]   accumulator [0:63];
+    reg  [63:0]  flush_select;
+    reg          flushing;
+    reg  [5:0]   flush_index;
+    reg  [63:0]  flush_ring;
+    reg          clearing;
+
+    initial pending = 128'd0;
+
+    always @(posedge clk)
+        pending <= restart ? 128'd0 : increment;
 
     genvar counter;
     generate
         for (counter = 0; counter < 64; counter = counter + 1) begin : accumulators
             initial accumulator[counter] = 8'd0;
             always @(posedge clk)
-                if (rst | clear)
+                if (restart)
                     accumulator[counter] <= 8'd0;
-                else if (flushing && flush_index == counter)
-                    accumulator[counter] <= {6'd0, increment[2*counter +: 2]};
+                else if (flush_select[counter])
+                    accumulator[counter] <= {6'd0, pending[2*counter +: 2]};
                 else
-                    accumulator[counter] <= accumulator[counter] + {6'd0, increment[2*counter +: 2]};
+                    accumulator[counter] <= accumulator[counter] + {6'd0, pending[2*counter +: 2]};
         end
     endgenerate
 
@@ -89,10 +104,13 @@ module trunc_counters (
     reg [5:0] read_at;
     reg [2:0] drain;
     reg [7:0] read_amount;
+    reg [1:0] read_pending;
 
     initial begin
         flushing      = 1'b0;
         flush_index   = 6'd0;
+        flush_ring    = 64'd1;
+        flush_select  = 64'd0;
         clearing      = 1'b1;
         write_enable  = 1'b0;
         write_address = 6'd0;
@@ -104,21 +122,56 @@ module trunc_counters (
         read_at       = 6'd0;
         drain         = 3'd0;
         read_amount   = 8'd0;
+        read_pending  = 2'd0;
         read_done     = 1'b0;
         read_value    = 32'd0;
     end
 
     assign ready = ~clearing;
 
-    always @(*)
-        flushing = ~clearing & (read_state == READ_IDLE) & ~read_start;
+    // ------------------------------------------------------------------------
+    // Flusher, one cycle ahead
+    // ------------------------------------------------------------------------
 
+    // flushing is ~clearing while the read sequence is idle, and
+    // flush_select is flushing decoded by flush_ring, the one-hot copy of
+    // flush_index. Both are registered from the next values of the read
+    // sequence and the clear, so no accumulator waits for a decode.
+    wire clearing_next = restart | (clearing & (write_address != 6'd62));
+    reg  idle_next;
+
+    always @(*)
+        if (restart)
+            idle_next = 1'b1;
+        else if (clearing)
+            idle_next = (read_state == READ_IDLE);
+        else
+            case (read_state)
+                READ_IDLE:  idle_next = ~read_start;
+                READ_DRAIN: idle_next = 1'b0;
+                READ_RAM:   idle_next = 1'b0;
+                READ_HOLD:  idle_next = 1'b0;
+                default:    idle_next = 1'b1;
+            endcase
+
+    wire [63:0] ring_next = restart  ? 64'd1 :
+                            flushing ? {flush_ring[62:0], flush_ring[63]} : flush_ring;
+
+    always @(posedge clk) begin
+        flushing     <= ~clearing_next & idle_next;
+        flush_ring   <= ring_next;
+        flush_select <= (~clearing_next & idle_next) ? ring_next : 64'd0;
+    end
+
+    // ------------------------------------------------------------------------
+    // Totals and reads
+    // ------------------------------------------------------------------------
     always @(posedge clk) begin
         write_enable <= 1'b0;
         read_done    <= 1'b0;
 
         // A clear restarts every total at zero and drops the pipeline
-        if (rst | clear) begin
+        if (restart) begin
             clearing      <= 1'b1;
             flush_index   <= 6'd0;
             stage_valid   <= 3'd0;
@@ -165,12 +218,13 @@ module trunc_counters (
                     end
                 READ_RAM:  read_state <= READ_HOLD;
                 READ_HOLD: begin
-                    read_amount <= accumulator[read_at];
-                    read_state  <= READ_SUM;
+                    read_amount  <= accumulator[read_at];
+                    read_pending <= pending[2*read_at +: 2];
+                    read_state   <= READ_SUM;
                 end
                 READ_SUM: begin
                     read_done  <= 1'b1;
-                    read_value <= saturate_add(total, read_amount);
+                    read_value <= saturate_add(total, read_amount + {6'd0, read_pending});
                     read_state <= READ_IDLE;
                 end
                 default: read_state <= READ_IDLE;
