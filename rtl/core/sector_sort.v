@@ -190,8 +190,8 @@ module sector_sort #(
         pair_ahead = {N{1'b0}};
         for (p = 0; p < PAIRED; p = p + 1) begin
             less = sort_key(entry_word[12*(p + PAIRED) +: 12]) < sort_key(entry_word[12*p +: 12]);
-            pair_ahead[p]          = sort_phase == 2'd0 && entry_valid[p + PAIRED] && less;
-            pair_ahead[p + PAIRED] = sort_phase == 2'd0 && entry_valid[p] && !less;
+            pair_ahead[p]          = entry_valid[p + PAIRED] && less;
+            pair_ahead[p + PAIRED] = entry_valid[p] && !less;
         end
     end
 
@@ -200,7 +200,8 @@ module sector_sort #(
     // ------------------------------------------------------------------------
 
     // entry_count[p] belongs to entry p. turn_count[q] travels with the
-    // rotating copy, so after cycle 2 it belongs to entry q + 4.
+    // rotating copy, so after cycle 2 it belongs to entry q + 4. The fixed
+    // pair's bit starts entry_count in cycle 0, beside the bank tally.
     reg  [N*4-1:0]  entry_count;
     reg  [N*4-1:0]  turn_count;
 
@@ -209,8 +210,8 @@ module sector_sort #(
         reg [3:0] bits, start;
         for (p = 0; p < N; p = p + 1) begin
             bits = turn_ahead[4*p +: 4];
-            start = (sort_phase == 2'd0) ? 4'd0 : entry_count[4*p +: 4];
-            entry_count[4*p +: 4] <= merge(merge(start, tally4(bits)), {3'b0, pair_ahead[p]});
+            start = (sort_phase == 2'd0) ? {3'b0, pair_ahead[p]} : entry_count[4*p +: 4];
+            entry_count[4*p +: 4] <= merge(start, tally4(bits));
         end
         for (q = 0; q < N; q = q + 1) begin
             bits = 4'b0;
