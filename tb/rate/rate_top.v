@@ -81,6 +81,10 @@ module rate_top (
     wire [31:0]  ro_reg_addr, ro_reg_wdata, ro_reg_rdata;
     wire [1:0]   ro_reg_status;
     wire [7:0]   ro_reg_reason;
+    wire         board_ro_valid, board_ro_write, board_ro_done, board_ro_in_reset;
+    wire [31:0]  board_ro_addr, board_ro_wdata, board_ro_rdata;
+    wire [1:0]   board_ro_status;
+    wire [7:0]   board_ro_reason;
 
     wire         engine_board_valid, engine_board_write, engine_board_done, engine_board_in_reset;
     wire [31:0]  engine_board_addr, engine_board_wdata, engine_board_rdata;
@@ -250,6 +254,29 @@ module rate_top (
         .down_in_reset (board_reg_in_reset)
     );
 
+    reg_slice readout_slice (
+        .clk           (clk_eth),
+        .rst           (rst_eth),
+        .up_valid      (board_ro_valid),
+        .up_write      (board_ro_write),
+        .up_addr       (board_ro_addr),
+        .up_wdata      (board_ro_wdata),
+        .up_done       (board_ro_done),
+        .up_status     (board_ro_status),
+        .up_reason     (board_ro_reason),
+        .up_rdata      (board_ro_rdata),
+        .up_in_reset   (board_ro_in_reset),
+        .down_valid    (ro_reg_valid),
+        .down_write    (ro_reg_write),
+        .down_addr     (ro_reg_addr),
+        .down_wdata    (ro_reg_wdata),
+        .down_done     (ro_reg_done),
+        .down_status   (ro_reg_status),
+        .down_reason   (ro_reg_reason),
+        .down_rdata    (ro_reg_rdata),
+        .down_in_reset (ro_reg_in_reset)
+    );
+
     board_regs #(
         .NCURV         (6'd32),
         .EDGE_EXTERNAL (1)
@@ -265,15 +292,15 @@ module rate_top (
         .board_reg_reason   (board_reg_reason),
         .board_reg_rdata    (board_reg_rdata),
         .board_reg_in_reset (board_reg_in_reset),
-        .ro_reg_valid       (ro_reg_valid),
-        .ro_reg_write       (ro_reg_write),
-        .ro_reg_addr        (ro_reg_addr),
-        .ro_reg_wdata       (ro_reg_wdata),
-        .ro_reg_done        (ro_reg_done),
-        .ro_reg_status      (ro_reg_status),
-        .ro_reg_reason      (ro_reg_reason),
-        .ro_reg_rdata       (ro_reg_rdata),
-        .ro_reg_in_reset    (ro_reg_in_reset),
+        .ro_reg_valid       (board_ro_valid),
+        .ro_reg_write       (board_ro_write),
+        .ro_reg_addr        (board_ro_addr),
+        .ro_reg_wdata       (board_ro_wdata),
+        .ro_reg_done        (board_ro_done),
+        .ro_reg_status      (board_ro_status),
+        .ro_reg_reason      (board_ro_reason),
+        .ro_reg_rdata       (board_ro_rdata),
+        .ro_reg_in_reset    (board_ro_in_reset),
         .session            (session),
         .core_in_reset      (core_in_reset),
         .right_in_reset     (1'b0),
