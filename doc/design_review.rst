@@ -118,8 +118,10 @@ The findings on the architecture are listed in the following table.
        the complete image of design 58b7c12 to 69,821 TRELLIS_COMB at 32 bins (83.5 percent) and,
        with BOARD_NCURV=35, to 72,391 (86.6 percent), above the 80 percent ceiling. With short
        arithmetic in LUTs, design b7c4c20 packs to 65,428 (78.2 percent) and 66,279 (79.2
-       percent), within the ceiling (S3). runs/board records the utilization of every full-size
-       run; run 20 placed and routed the 35-bin image once.
+       percent), within the ceiling (S3). With each map relation as one compare of a lane's
+       registered step with a held field, design 8b7617b packs to 62,646 (74.9 percent) and
+       63,308 (75.7 percent). runs/board records the utilization of every full-size run; run 20
+       placed and routed the 35-bin image once.
    * - R8
      - A sender's crossing label leads the word's arrival by the drift and cable time, for example
        16 crossings. The board read stale slots and released its output 32 crossings after the
@@ -427,7 +429,9 @@ failing cases that it still shows are given with it.
        35 bins, and to 83.5 percent at 32 bins once the phase copies and port stages that synthesis
        had merged were kept apart. Adders and compares of up to 8 bits and compares with a constant
        in LUTs bring design b7c4c20 to 78.2 percent at 32 bins and 79.2 percent at 35 bins, within
-       the ceiling.
+       the ceiling. Registering each lane's source a cycle ahead (e87419f) took the 35-bin image
+       to 80.02 percent, and moving the vote steps from the held votes to the lanes brings design
+       8b7617b to 74.9 percent at 32 bins and 75.7 percent at 35 bins.
      - make probe-32 and probe-35, and the utilization of the full-size runs (runs/board).
    * - S4
      - An edge vote in the right guard column with a downward column flag sets column 31, which

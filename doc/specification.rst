@@ -764,7 +764,9 @@ Board candidates valid                 3T+15 to 3T+17   slot T+5
 =====================================  ===============  ==========================================
 
 Inside an engine each group is related in one cycle, its window cells are fired in the next and its
-block is picked in the third, so the three groups of slot T finish at phase 1 of slot T+2. The
+block is picked in the third, so the three groups of slot T finish at phase 1 of slot T+2. Each
+lane registers its source and the source's column and curvature steps in the cycle before its
+group is related, taking group 0 from the fields that the hold loads in that cycle. The
 survivor list is not registered in the map unit. It is formed from the source slots and the column
 below in the phase-2 cycle of slot T+2, the one cycle in which the sector sorter samples it, so the
 timing at the sorter is that of the map without spill. The sector sorter sorts only the slots its
@@ -804,7 +806,10 @@ were kept apart in synthesis (commit 2baf41b). A quarter of the slice halves the
 chains, 5,310 of them added at packing to bring short chains' carries in and out. Synthesis now
 maps adders and compares of up to 8 bits and compares with a constant to LUTs, and the image packs
 to 65,428 TRELLIS_COMB at 32 bins (78.2 percent) and 66,279 at 35 bins (79.2 percent), within the
-80 percent ceiling (design b7c4c20). Out of context an
+80 percent ceiling (design b7c4c20). The map engines now register each lane's source and its steps
+a cycle ahead, so that every relation is one compare with a held field and no held vote carries
+step adders, and the image packs to 62,646 TRELLIS_COMB at 32 bins (74.9 percent) and 63,308 at 35
+bins (75.7 percent, design 8b7617b). Out of context an
 EDGE 2 sector reaches 133.7 MHz at 32 bins and 133.9 MHz at 35 bins (make probe-32 and make
 probe-35, seed 1), about 11 percent above the core clock.
 
