@@ -109,6 +109,7 @@ timing-test:
 	@if $(PYTHON) flow/check_timing.py tests/cases/timing/bad_report.json --log tests/cases/timing/route_tail.txt \
 	  > $(HOLD_CASE)/bad_report.log; then echo "timing-test: bad report accepted"; exit 1; fi
 	@grep -q "Fmax 101.50 MHz below" $(HOLD_CASE)/bad_report.log || { cat $(HOLD_CASE)/bad_report.log; exit 1; }
+	@grep -q "Ethernet: constrained at 12.00 MHz" $(HOLD_CASE)/bad_report.log || { cat $(HOLD_CASE)/bad_report.log; exit 1; }
 	@echo "timing-test: bad report rejected as expected"
 	yosys -q -p "read_verilog -DCLEAN tests/cases/timing/hold_violation.v; synth_ecp5 -top hold_violation -json $(HOLD_CASE)/clean.json"
 	$(NEXTPNR) --json $(HOLD_CASE)/clean.json --lpf tests/cases/timing/hold_violation.lpf --log $(HOLD_CASE)/clean.log \
