@@ -119,6 +119,10 @@ build. The runs below were made with the same commands as above (`--placer stati
 | 21 | 6f55b00 (forwarded clock change), seeds 1 and 2 | 112.13 and 116.47 MHz, fail | 130.86 MHz met, 120.67 MHz fail | 153.87 and 152.84 MHz | 65,473 TRELLIS_COMB (78.3 percent), run beside run 20 on the commit before its fixes. Seed 1 fails only 19 core endpoints, the fast-command receiver's error counter enable behind the word decode (8.92 ns), fixed in fb25a19. Seed 2 fails one core endpoint, the timing unit's phase into the pair units' swap register reset (8.59 ns), and seven Ethernet endpoints, the Ethernet reset into the bridge timer (8.29 ns). The PLL build fails the core at 115.19 MHz at the truncation counters' accumulator | run 22 |
 | 22 | fb25a19, seeds 1 to 5 | seed 3 120.83 MHz, met; seeds 1, 2, 4 and 5 114.10, 118.05, 116.74 and 119.46 MHz, fail | seed 3 129.74 MHz, met; seed 5 125.87 MHz, met; seeds 1, 2 and 4 121.45, 124.94 and 116.88 MHz, fail | 139.41 to 166.67 MHz, met | 65,633 TRELLIS_COMB (78.5 percent). Seed 3 meets every clock. The failing endpoints of the other seeds move between units: the held vote list and the timing unit's bx and phase into the map engines, the link buffers and the BC0 error counter (seed 1), the framer's clock boundary (seed 4), one side-engine relate register 0.06 ns over (seed 5), the core bridge's answer counter reset (seed 2), and in the Ethernet clock the bridge's done counter, the engine's record parse, the Ethernet reset (seeds 1 and 4) and the readout registers' write enables (seed 2, 0.004 ns) | none within this work |
 | 23 | fb25a19, seed 1, run 22's placements routed with --tmg-ripup | PLL build 121.55 MHz, met; production build still routing at the landing | PLL build 128.93 MHz, met | PLL build 147.25 MHz | The router's timing-driven rip-up takes the PLL build from missing the core and Ethernet (run 22) to every clock met with no hold violation, at 36 minutes of routing instead of about 20. The production build's seed 1 with the same option had not finished routing after 60 minutes when the work landed | --tmg-ripup in make board-pnr |
+| 24 | e87419f with the link phase copies and BC0 check of 4f59820, seeds 1 to 3 | seed 1 110.18 MHz, fail (routed without rip-up); seeds 2 and 3 124.67 and 121.20 MHz, met | 126.55, 128.22 and 127.49 MHz, met | 149.84 to 158.50 MHz | 66,287 TRELLIS_COMB (79.3 percent). No map-engine endpoint comes within 0.35 ns of the period on any seed. Seed 1 fails only at the framer's clock lane, 4 endpoints (9.08 ns), whose word start register sat 3.8 ns of routing away from the lane register at its pins. With rip-up, seed 1 ended its first routing pass at WNS -0.76 ns and its second at -0.67 ns and was stopped after 50 minutes; seeds 2 and 3 met after one rip-up pass (-0.06 and -0.11 ns after the first) | copies of the word start and cycle beside the framer's clock lane (2b6a8a4) |
+| 25 | 2b6a8a4, seed 1 without rip-up | 117.37 MHz, fail | 128.42 MHz, met | 155.06 MHz | 66,320 TRELLIS_COMB (79.3 percent). One endpoint fails, sector 3's sorter phase into an entry count (8.52 ns). The 35-bin image of this design packs to 66,930 TRELLIS_COMB, 80.02 percent, over the ceiling, because the lane registers of e87419f cost LUT4 where the compares had shared the vote-side steps. Its other seeds and the PLL build were stopped for run 26 | the steps moved to the lanes, one compare per relation (dd4f404); the pair bit at the start of the sorter's count (run 27) |
+| 26 | 8b7617b, seeds 1 to 3 and the PLL build at seed 1 | seed 1 125.87 MHz with rip-up, 119.36 MHz without; seed 3 120.76 MHz, met; PLL build 124.21 MHz, met | seed 1 121.57 MHz with rip-up, 122.12 MHz without, fail; seed 3 and PLL build 128.93 MHz, met | 160.38 to 170.44 MHz | 62,646 TRELLIS_COMB (74.9 percent) and 33,718 TRELLIS_FF; the 35-bin image packs to 63,308 (75.7 percent). Seed 3 and the PLL build meet every clock without a rip-up pass. Seed 1 fails the Ethernet clock at the readout registers' destination-address enables, which decode the board port stage's address (17 endpoints, 8.23 ns); routed without rip-up it also fails one core endpoint, sector 3's sorter select (8.38 ns). Its rip-up alternated between WNS -0.12 and -0.23 ns for 50 passes and then stopped. Seed 2 ended its first pass at WNS -1.41 ns | a register stage before the readout registers (d913fae), run 27 |
+| 27 | d913fae, seed 1 as in make board-pnr without rip-up; seeds 1 and 2 and the PLL build routed with core and Ethernet targets 5 percent above the plan | seed 1 122.50 MHz, met, the same at both targets; seed 2 114.17 MHz and PLL build 100.07 MHz, fail | seed 1 135.96 MHz, met; seed 2 128.22 MHz and PLL build 128.34 MHz, met | 148.85 MHz | 62,510 TRELLIS_COMB (74.7 percent), 33,823 TRELLIS_FF, 102 DP16KD, 23.5 minutes of routing. Seed 1 meets every clock with no hold violation and its PLLs pass `flow/check_plls.py`. The higher targets left seed 1's placement and routing unchanged (the static placer's progress and every figure equal), so they were not adopted. Seed 2 and the PLL build at those targets fail at the framer's frame register (8.76 and 9.99 ns) | none; run 28 repeats the seeds and the PLL build with make board-pnr |
 
 Run 14, `flow/check_timing.py`:
 
@@ -231,6 +235,47 @@ then meets every clock, `flow/check_timing.py`:
 col_near register of sector 3's main engine (8.23 ns, 6.57 ns of routing). The production build's
 seed 1 with the same option was still in its third rip-up pass after 60 minutes of routing when the
 work landed, so its result is not known. The picture `placement_run23_pll.png` shows the PLL build.
+
+Run 22's seed-1 netlist was also routed with router2 on its own placement. Its overuse fell to
+1,028 wires at iteration 21 and rose again to 4,948 by iteration 53, where the run was stopped, so
+router2 still does not converge at this utilization.
+
+Runs 24 to 26 took the recurring paths apart. Each lane of a map engine now registers its source a
+cycle before the compares (e87419f), so the relate stage lost its seven LUT levels and no map-engine
+endpoint came within 0.35 ns of the period again. The framer's clock lane got its own copies of the
+word start and cycle, and the link buffers their own phase copies (run 24 seed 1 had failed only at
+the framer). The lane registers took the 35-bin image over the ceiling (80.02 percent, run 25), and
+moving the vote steps from the held votes to the lanes (dd4f404) then saved 3,700 LUT4 and made
+every relation one compare. With the register path's decisions registered a cycle ahead (8b7617b),
+run 26 packs to 74.9 percent. `flow/path_report.py` on run 26 seed 1 without rip-up:
+
+    posedge $glbnet$clk_core   period  8.316 ns  worst  8.378 ns  endpoints  49156  failing 1
+      core.map[] -> core.map[]: 1 endpoints, worst 8.378 ns
+           8.378 ns  core.map[3].sort.turn_count_TRELLIS_FF_Q_29  ->  core.map[3].sort.cand_col_TRELLIS_FF_Q_12.DI
+    posedge $glbnet$clk_eth    period  8.000 ns  worst  8.189 ns  endpoints  14553  failing 4
+      board_slice -> readout.registers: 4 endpoints, worst 8.189 ns
+
+The PLL build of run 26 meets every clock at seed 1 (core 124.21 MHz, Ethernet 128.93 MHz, no hold
+violation, `flow/check_plls.py` passes). The picture `placement_run26.png` shows seed 1.
+
+Run 27 is the design of the README's figures (d913fae), with the readout registers behind their own
+register stage and the sorter's pair bit at the start of its count. Seed 1, placed and routed with
+the command of `make board-pnr` less `--tmg-ripup`, meets every clock, `flow/check_timing.py`:
+
+    core             120.25 MHz  Fmax   122.50 MHz  met
+    right word       120.25 MHz  Fmax   142.47 MHz  met
+    Ethernet         125.00 MHz  Fmax   135.96 MHz  met
+    SRAM             133.33 MHz  Fmax   148.85 MHz  met
+    always-on         25.00 MHz  Fmax    94.85 MHz  met
+    RGMII receive    125.00 MHz  Fmax   200.40 MHz  met
+    experiment        40.08 MHz  Fmax   758.15 MHz  met
+    hold: no violation in the post-route analysis
+    edge clock eclk_l: derived at 240.48 MHz, gearing cells only
+    edge clock eclk_r: derived at 240.48 MHz, gearing cells only
+
+Its worst core path runs from a left link's input register into the left-side word group (8.16 ns,
+7.11 ns of routing), its worst Ethernet path through the MAC's transmit header (7.36 ns, 5.07 ns of
+routing). The picture `placement_run27.png` shows seed 1.
 
 ## PLL build of the complete image
 
