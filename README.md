@@ -49,10 +49,8 @@ individual groups are listed in `doc/specification.rst`, section 13.
 ## Status
 
 Figures name the commit of the design they were measured on. Records are in `runs/` and in the
-testbench documents. The RTL of this commit is that of fb25a19 apart from two edits that leave the
-logic as it was (0652f85: one next-group term shared by the map engine's group copies, parentheses in
-the flash controller's buffer term), which were simulated but not placed and routed again; later
-commits also changed documents, run records, a unit bench and the router option of make board-pnr.
+testbench documents. The RTL of this commit is that of d913fae, the design of runs 27 and 28; later
+commits changed the rate bench's wiring to match it, documents, run records and a timing-test check.
 
 Met:
 - Pin and bank plan: 160 ports on 195 balls, checked against the Trellis database of LFE5U-85F, CABGA756
@@ -69,18 +67,19 @@ Met:
 - Board testbench at the pins under Verilator, every case comparing every crossing's frame and truncation
   counts with the model (vote spill on): ci 59, errors 51, resets 50, tables 53, readout 70, spy_flash 78,
   clockloss 91, clockloss_drift 91, spread_drift 62 and swap_retry 58 checks, the stand-in bench 16 and a
-  four-state Icarus run 12 (CI on c326f28, `tb/board/README.rst`); latency 798,424 ps = 384 bit periods =
+  four-state Icarus run 12 (CI on 6e5bf3e, `tb/board/README.rst`); latency 798,424 ps = 384 bit periods =
   32 crossings after reset, after every resync and after a clock loss, with links arriving 16 and 17
   crossings after their label against D = 16 and the fast-command link drifting.
 - Forwarded clock and output lanes keep running through a loss of the experiment clock with every frame
   flagged invalid: one crossing per period and the word 111111000000 from the stop to RUN, apart from the
   stop at the switch back and one long period at the alignment (2 of 2,989 periods, `make
   board-tb-clockloss`, design 6f55b00).
-- Area: the complete image packs to 65,428 TRELLIS_COMB at 32 bins (78.2 percent) and 66,279 at 35 bins
-  (79.2 percent), under the 80 percent ceiling, with 102 DP16KD (design b7c4c20, run 20).
-- Complete production image placed and routed with every clock met and no hold violation on seed 3 of
-  design fb25a19 (run 22, core 120.83 MHz), the design of the current RTL; seed 1 misses (item 3). The PLL
-  build of the same design meets every clock at seed 1 with timing-driven rip-up (run 23, core 121.55 MHz).
+- Area: the complete image packs to 62,510 TRELLIS_COMB at 32 bins (74.7 percent, design d913fae, run 27)
+  and 63,308 at 35 bins (75.7 percent, design 8b7617b), under the 80 percent ceiling, with 102 DP16KD.
+- Complete production image placed and routed at seed 1 with every clock met and no hold violation
+  (design d913fae, run 27: core 122.50 MHz, Ethernet 135.96 MHz, right word 142.47 MHz, SRAM 148.85 MHz),
+  every PLL within its limits. The PLL build meets every clock at seed 1 on design 8b7617b (run 26: core
+  124.21 MHz, Ethernet 128.93 MHz).
 - Registers, tables and counters over Ethernet: the truncation counters read over Ethernet equal the sums of
   the model's records; tables load over Ethernet and swap at a run boundary in mid-traffic, with the frames on
   both sides equal to the old and new tables (all 16 units outside CI, `make board-tb-tables-full`); a full
@@ -103,7 +102,7 @@ Met:
   replayed against the Python reference and against the RTL engine and bridge (`make host-test`).
 - Hold: nextpnr-ecp5 0.11.1 analyses hold on this device; `flow/check_timing.py` reports it and fails on a
   design built to violate it (`make timing-test`).
-- CI from a clean checkout: 17 minutes 18 seconds, 36 groups (aabbca3, run beside place-and-route runs).
+- CI from a clean checkout: 19 minutes 5 seconds, 36 groups (6e5bf3e, run beside place-and-route runs).
 
 Open: every item of the known issues below.
 
@@ -120,22 +119,21 @@ Open: every item of the known issues below.
    bits later through a lower rotation and a phase step of 2 give periods of 13 to 15 bits against the 16
    that the section states. Both happen only at an alignment, with board_valid = 0. Taking the boundary
    without the register costs the framer 12 MHz out of context (145.60 to 133.03 MHz).
-3. Timing of the complete image at seed 1: the production image meets every clock with no hold violation on
-   seed 3 (design fb25a19, run 22: core 120.83 MHz, Ethernet 129.74 MHz) and met it on seed 2 of run 19
-   (design 04fa6cb), but not on seed 1, which the flow commits to. On fb25a19 seed 1 reaches the core at
-   114.10 MHz and Ethernet at 121.45 MHz, seeds 2, 4 and 5 miss the core at 118.05, 116.74 and 119.46 MHz
-   (seed 2 also Ethernet at 124.94 MHz). The PLL build misses the core at 119.55 MHz and Ethernet at 123.47
-   MHz on seed 1, and meets every clock when the same placement is routed with timing-driven rip-up (run
-   23: core 121.55 MHz, Ethernet 128.93 MHz), which make board-pnr now uses; the production build's seed 1
-   with rip-up had not finished routing when this landed. The 35-bin image (run 20, b7c4c20) met
-   the core at 120.37 MHz and missed Ethernet at 120.55 MHz. Runs 19 to 22 each fixed the paths that
-   `flow/path_report.py` listed (sorter tie bit, flash command decode, right-side restart, phase and group
-   copies in the map engines and sorters, the register queue, the fast-command error counter); the
-   remaining failures move between units from seed to seed, 0.05 to 0.75 ns over, with 6 to 7 ns of
-   routing in the 8.3 ns worst paths at 78 percent utilization (`runs/board/`). No unit has the third of
-   margin that the flow aims at. Clock-crossing delays are listed, not bounded. nextpnr 0.11.1 applies the
-   delay between related clocks with the opposite sign in its hold analysis (upstream pull request 1801)
-   and does not hold-check clocks without a common driver.
+3. Timing margin of the complete image: seed 1 meets the core by 1.9 percent and Ethernet by 8.8 percent
+   (run 27), and no unit has the third of margin that the flow aims at. Other placements still miss by
+   a few tenths of a nanosecond, at paths that move from seed to seed: on design 8b7617b (run 26) seed 3
+   and the PLL build meet every clock and seed 1 misses Ethernet at 121.57 MHz, at the readout
+   registers' enables that d913fae moved behind a register stage; on d913fae seed 2 and the PLL build,
+   routed against targets 5 percent above the plan (run 27), miss the core at 114.17 and 100.07 MHz, at
+   the framer's frame register. Placing and routing 5 percent above the plan changed neither the
+   placement nor the figures of seed 1, so the flow routes against the plan. The worst paths carry 5 to 7
+   ns of routing in 8.3 ns at 75 percent utilization. nextpnr's timing-driven rip-up fixes first-pass
+   misses of about 0.1 ns but alternated between two states for its 50 passes on run 26's seed 1, and
+   router2 does not converge at this utilization (`runs/board/`). Clock-crossing delays are listed, not
+   bounded, and the register bridge's acknowledge tag and flush flag now have one Ethernet cycle less to
+   settle than the other crossing fields (`doc/host.rst`, section 4). nextpnr 0.11.1 applies the delay
+   between related clocks with the opposite sign in its hold analysis (upstream pull request 1801) and
+   does not hold-check clocks without a common driver.
 4. Relock within 10 ms: the PLL build takes 16.10 ms to valid frames and 17.67 ms to realigned links at the
    data sheet's 15 ms lock. The production build meets it on the measured sweep with an assumed 2 ms
    multiplier lock, and its worst case (every test failing late) is 19.55 ms. board_valid returns about
@@ -155,8 +153,8 @@ Open: every item of the known issues below.
    `sim/ecp5/README.md`.
 10. The Murphi models cover one reset of each kind, one clock loss, one timeout and two operations.
 11. Release checks not yet run: line coverage, a smoke test of the synthesized netlist and full-length rate
-    runs. The seeds were run (1 to 5 on fb25a19, seed 3 meets every clock) and the 35-bin image was placed
-    and routed once on b7c4c20, with the misses of item 3.
+    runs. The 35-bin image was placed and routed once, on b7c4c20 (run 20, Ethernet missed at 120.55
+    MHz), and not again since.
 12. Testbench limits found this round: the swap-retry case depends on the host's timing and fails rather
     than passes when the engine's or the reset's timing changes; the fast-command link drifts by at most
     0.5 ns, never a bit period; the frames at the pins are not compared while the links are out after a
