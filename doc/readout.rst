@@ -184,8 +184,10 @@ the first byte to the last, and the destination is sampled when the datagram sta
 
 The readout registers are given in the following table. An Ethernet reset returns the settings
 and RECORDS_SENT to their reset values, and a core reset clears L1A_REFUSED. A write to a
-read-only register is refused with reason 7, and 0x49 to 0x5F answer BAD_ADDRESS. The port ro_reg_in_reset is high during the Ethernet reset, and one access
-ends every second cycle.
+read-only register is refused with reason 7, and 0x49 to 0x5F answer BAD_ADDRESS. The port
+ro_reg_in_reset is high during the Ethernet reset, and one access ends every second cycle. In the
+top level the board registers reach this port through a register stage (reg_slice), which adds two
+Ethernet cycles to each access.
 
 =======  =====================  ======  ===========  ===========================================
 Address  Name                   Access  Reset        Content
