@@ -46,6 +46,7 @@ module out_framer #(
     // number is kept as a tag and checked at release.
     reg  [11:0] tag     [0:31];
     reg  [63:0] payload [0:31];
+    reg         cand_parity [0:31];
     reg  [31:0] filled;
     reg  [4:0]  slot_count;
     reg  [71:0] frame;
@@ -60,6 +61,7 @@ module out_framer #(
         for (entry = 0; entry < 32; entry = entry + 1) begin
             tag[entry]     = 12'd0;
             payload[entry] = 64'd0;
+            cand_parity[entry] = 1'b0;
         end
     end
 
@@ -98,6 +100,7 @@ module out_framer #(
                 end else begin
                     tag[write_index]     <= cand_bx;
                     payload[write_index] <= {board_cand, board_over, sector_over != 4'd0, board_valid};
+                    cand_parity[write_index] <= ^board_cand;
                     filled[write_index]  <= 1'b1;
                 end
             end
@@ -118,14 +121,18 @@ module out_framer #(
     reg  [63:0] held        = 64'd0;
     reg         read_filled = 1'b0;
     reg  [11:0] read_bx     = 12'd0;
+    reg         held_parity = 1'b0;
+    reg         bx_parity   = 1'b0;
     wire        present     = read_filled && read_tag == read_bx;
     integer     k;
 
     always @(posedge clk) begin
         read_tag    <= tag[release_index];
         held        <= payload[release_index];
+        held_parity <= cand_parity[release_index];
         read_filled <= filled[release_index];
         read_bx     <= release_bx;
+        bx_parity   <= ^release_bx[6:0];
     end
 
     // Candidate k of the board sorter sits in bits [15k+14:15k]
@@ -134,7 +141,11 @@ module out_framer #(
         frame_bits = {board_valid, read_bx[6:0], present ? held[3:1] : 3'b000, 1'b0};
         for (k = 0; k < 4; k = k + 1)
             next_frame[71 - 18*k -: 18] = {candidates[15*k +: 15], frame_bits[11 - 3*k -: 3]};
-        next_frame[0] = ^next_frame[71:1];
+        // Parity of bits 71 to 1, from the parities stored beside the
+        // entry and the crossing, so that board_valid, which comes from the
+        // links, passes few logic levels
+        next_frame[0] = board_valid ^ bx_parity ^ (present && (^held[3:1])) ^
+                        (present && held[0] && board_valid && held_parity);
     end
 
     always @(posedge clk)
