@@ -206,6 +206,9 @@ Address  Name                   Access  Reset        Content
 
 A write that sets READOUT_CONTROL[0] while it is clear also clears READOUT_ACK, sets the sequence
 to 1 and flushes the derandomizer. Writing the enable bit again while it is set has no effect.
+The transmitter and the derandomizer take the enable from a copy register beside them, one
+Ethernet cycle after the write, so that the route from the readout registers does not lie in the
+transmitter's start decision.
 READOUT_STATUS reads 0x0005_0001 until the flush that follows a reset has completed.
 
 7 Throughput

@@ -80,8 +80,16 @@ module readout_top #(
         .read_row           (read_row)
     );
 
-    wire         enable;
+    // The enable register sits with the readout registers; a copy beside the
+    // transmitter and the FIFO keeps that route out of the start decision
+    // and the FIFO's flush state, which depend on it through read_hold
+    wire         enable_written;
+    reg          enable = 1'b0;
     wire         restart;
+
+    always @(posedge clk_eth)
+        enable <= enable_written;
+
     wire         read_hold;
     wire         read_open;
     wire         read_ready;
@@ -174,7 +182,7 @@ module readout_top #(
         .ro_reg_reason   (ro_reg_reason),
         .ro_reg_rdata    (ro_reg_rdata),
         .ro_reg_in_reset (ro_reg_in_reset),
-        .enable          (enable),
+        .enable          (enable_written),
         .window          (window),
         .dest_mac        (dest_mac),
         .dest_ip         (dest_ip),
