@@ -49,8 +49,8 @@ individual groups are listed in `doc/specification.rst`, section 13.
 ## Status
 
 Figures name the commit of the design they were measured on. Records are in `runs/` and in the
-testbench documents. The RTL of this commit is that of d913fae, the design of runs 27 and 28; later
-commits changed the rate bench's wiring to match it, documents, run records and a timing-test check.
+testbench documents. The RTL of this commit is that of a57d961, the design of run 30; later commits
+changed documents and run records only.
 
 Met:
 - Pin and bank plan: 160 ports on 195 balls, checked against the Trellis database of LFE5U-85F, CABGA756
@@ -67,19 +67,22 @@ Met:
 - Board testbench at the pins under Verilator, every case comparing every crossing's frame and truncation
   counts with the model (vote spill on): ci 59, errors 51, resets 50, tables 53, readout 70, spy_flash 78,
   clockloss 91, clockloss_drift 91, spread_drift 62 and swap_retry 58 checks, the stand-in bench 16 and a
-  four-state Icarus run 12 (CI on 6e5bf3e, `tb/board/README.rst`); latency 798,424 ps = 384 bit periods =
+  four-state Icarus run 12 (CI on a57d961, `tb/board/README.rst`); latency 798,424 ps = 384 bit periods =
   32 crossings after reset, after every resync and after a clock loss, with links arriving 16 and 17
   crossings after their label against D = 16 and the fast-command link drifting.
 - Forwarded clock and output lanes keep running through a loss of the experiment clock with every frame
   flagged invalid: one crossing per period and the word 111111000000 from the stop to RUN, apart from the
   stop at the switch back and one long period at the alignment (2 of 2,989 periods, `make
   board-tb-clockloss`, design 6f55b00).
-- Area: the complete image packs to 62,510 TRELLIS_COMB at 32 bins (74.7 percent, design d913fae, run 27)
-  and 63,308 at 35 bins (75.7 percent, design 8b7617b), under the 80 percent ceiling, with 102 DP16KD.
-- Complete production image placed and routed at seed 1 with every clock met and no hold violation
-  (design d913fae, run 27: core 122.50 MHz, Ethernet 135.96 MHz, right word 142.47 MHz, SRAM 148.85 MHz),
-  every PLL within its limits. The PLL build meets every clock at seed 1 on design 8b7617b (run 26: core
-  124.21 MHz, Ethernet 128.93 MHz).
+- Area: the complete image packs to 62,338 TRELLIS_COMB at 32 bins (74.5 percent, design a57d961, run
+  30) and 63,143 at 35 bins (75.5 percent, design 85f8665, `make board-pack BOARD_NCURV=35`), under the
+  80 percent ceiling, with 102 DP16KD.
+- Complete production image placed and routed with `make board-pnr` with every clock met and no hold
+  violation on seeds 1, 2 and 3, each on its first routing pass (design a57d961, run 30; seed 1: core
+  123.21 MHz, Ethernet 129.37 MHz, right word 146.99 MHz, SRAM 166.56 MHz; seeds 2 and 3: core 123.70
+  and 128.07 MHz, Ethernet 130.12 and 133.00 MHz), every PLL within its limits. The PLL build met every
+  clock at seed 1 on design 8b7617b (run 26: core 124.21 MHz, Ethernet 128.93 MHz); on a57d961 it misses
+  the core (known issue 3).
 - Registers, tables and counters over Ethernet: the truncation counters read over Ethernet equal the sums of
   the model's records; tables load over Ethernet and swap at a run boundary in mid-traffic, with the frames on
   both sides equal to the old and new tables (all 16 units outside CI, `make board-tb-tables-full`); a full
@@ -102,7 +105,8 @@ Met:
   replayed against the Python reference and against the RTL engine and bridge (`make host-test`).
 - Hold: nextpnr-ecp5 0.11.1 analyses hold on this device; `flow/check_timing.py` reports it and fails on a
   design built to violate it (`make timing-test`).
-- CI from a clean checkout: 19 minutes 5 seconds, 36 groups (6e5bf3e, run beside place-and-route runs).
+- CI from a clean checkout: 23 minutes 16 seconds, 36 groups (a57d961, run beside three place-and-route
+  runs).
 
 Open: every item of the known issues below.
 
@@ -119,17 +123,20 @@ Open: every item of the known issues below.
    bits later through a lower rotation and a phase step of 2 give periods of 13 to 15 bits against the 16
    that the section states. Both happen only at an alignment, with board_valid = 0. Taking the boundary
    without the register costs the framer 12 MHz out of context (145.60 to 133.03 MHz).
-3. Timing margin of the complete image: seed 1 meets the core by 1.9 percent and Ethernet by 8.8 percent
-   (run 27), and no unit has the third of margin that the flow aims at. Other placements still miss by
-   a few tenths of a nanosecond, at paths that move from seed to seed: on design 8b7617b (run 26) seed 3
-   and the PLL build meet every clock and seed 1 misses Ethernet at 121.57 MHz, at the readout
-   registers' enables that d913fae moved behind a register stage; on d913fae seed 2 and the PLL build,
-   routed against targets 5 percent above the plan (run 27), miss the core at 114.17 and 100.07 MHz, at
-   the framer's frame register. Placing and routing 5 percent above the plan changed neither the
-   placement nor the figures of seed 1, so the flow routes against the plan. The worst paths carry 5 to 7
-   ns of routing in 8.3 ns at 75 percent utilization. nextpnr's timing-driven rip-up fixes first-pass
-   misses of about 0.1 ns but alternated between two states for its 50 passes on run 26's seed 1, and
-   router2 does not converge at this utilization (`runs/board/`). Clock-crossing delays are listed, not
+3. Timing margin of the complete image: on design a57d961 (run 30) seeds 1, 2 and 3 meet every clock on
+   their first routing pass, seed 1 the core by 2.5 percent (123.21 MHz) and Ethernet by 3.5 percent
+   (129.37 MHz), and no unit has the third of margin that the flow aims at. The worst paths carry 5 to 7
+   ns of routing in 8.3 ns at 75 percent utilization and move from seed to seed. The PLL build of a57d961 at seed 1, routed
+   without rip-up, misses the core at 118.04 MHz, 0.16 ns over, at sector 0's side engine into its
+   sorter and at the links' timing_valid into the L1 pipeline, and meets Ethernet at 135.39 MHz; routed
+   with rip-up it reached WNS -0.03 ns and had not finished at the landing (run 30). On the
+   designs before, d913fae failed seed 2 at the framer's parity bit (run 28) and 85f8665 failed the
+   PLL build's Ethernet clock at the readout FIFO's flush state behind the readout enable (run 29);
+   both paths were cut. Placing and routing 5 percent above the plan changed neither the placement nor
+   the figures of seed 1 (run 27), so the flow routes against the plan. nextpnr's timing-driven rip-up
+   fixes first-pass misses of about 0.1 ns but alternated between a few states for its 50 passes on
+   some placements (run 26 seed 1, run 28 seed 2), and router2 does not converge at this utilization
+   (`runs/board/`). Clock-crossing delays are listed, not
    bounded, and the register bridge's acknowledge tag and flush flag now have one Ethernet cycle less to
    settle than the other crossing fields (`doc/host.rst`, section 4). nextpnr 0.11.1 applies the delay
    between related clocks with the opposite sign in its hold analysis (upstream pull request 1801) and
