@@ -129,7 +129,7 @@ Open: every item of the known issues below.
    ns of routing in 8.3 ns at 75 percent utilization and move from seed to seed. The PLL build of a57d961 at seed 1, routed
    without rip-up, misses the core at 118.04 MHz, 0.16 ns over, at sector 0's side engine into its
    sorter and at the links' timing_valid into the L1 pipeline, and meets Ethernet at 135.39 MHz; routed
-   with rip-up it reached WNS -0.03 ns and had not finished at the landing (run 30). On the
+   with rip-up it reached WNS -0.03 and 0.00 ns but had not finished after 80 minutes of routing (run 30). On the
    designs before, d913fae failed seed 2 at the framer's parity bit (run 28) and 85f8665 failed the
    PLL build's Ethernet clock at the readout FIFO's flush state behind the readout enable (run 29);
    both paths were cut. Placing and routing 5 percent above the plan changed neither the placement nor

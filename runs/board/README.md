@@ -125,7 +125,7 @@ build. The runs below were made with the same commands as above (`--placer stati
 | 27 | d913fae, seed 1 as in make board-pnr without rip-up; seeds 1 and 2 and the PLL build routed with core and Ethernet targets 5 percent above the plan | seed 1 122.50 MHz, met, the same at both targets; seed 2 114.17 MHz and PLL build 100.07 MHz, fail | seed 1 135.96 MHz, met; seed 2 128.22 MHz and PLL build 128.34 MHz, met | 148.85 MHz | 62,510 TRELLIS_COMB (74.7 percent), 33,823 TRELLIS_FF, 102 DP16KD, 23.5 minutes of routing. Seed 1 meets every clock with no hold violation and its PLLs pass `flow/check_plls.py`. The higher targets left seed 1's placement and routing unchanged (the static placer's progress and every figure equal), so they were not adopted. Seed 2 and the PLL build at those targets fail at the framer's frame register (8.76 and 9.99 ns) | none; run 28 repeats the seeds and the PLL build with make board-pnr |
 | 28 | d913fae, seeds 1 to 3 and the PLL build at seed 1 with `make board-pnr`, synthesized anew on a new machine | seed 1 122.50 MHz, met; seed 3 123.02 MHz, met; seed 2 115.42 MHz, fail; PLL build not finished | seed 1 135.96 MHz, seed 2 133.55 MHz, seed 3 125.58 MHz, met | 148.85 to 159.31 MHz | Seed 1 repeats run 27 to the figure: the same 62,510 TRELLIS_COMB, the same placement picture, and its first routing pass meets, so the rip-up does nothing. Seed 3 meets after one rip-up pass (-0.04 ns after the first). Seed 2 fails one endpoint after 50 rip-up passes that alternated between WNS -0.35 and -0.18 ns: the links' timing_valid, through board_valid and the 71-bit parity tree, into the framer's parity bit (8.66 ns, the framer path of run 27's seed 2 and PLL build). The PLL build's first routing pass ended at WNS -1.68 ns and its next 16 rip-up passes stayed between -1.35 and -1.53 ns; it was stopped after about two and a half hours of routing, before nextpnr wrote a report, so its failing paths are not named | parity of the candidates stored with the entry and of the crossing registered beside it, so that board_valid passes two LUT levels (85f8665), run 29 |
 | 29 | 85f8665, seeds 1 to 3 and the PLL build at seed 1 with `make board-pnr`; the PLL build also once without rip-up | seed 1 120.90 MHz, seed 2 122.17 MHz, seed 3 122.49 MHz, met; PLL build 121.32 MHz with rip-up, met, 119.12 MHz without, fail | 138.95, 139.88 and 138.01 MHz, met; PLL build 123.58 MHz with rip-up and 123.52 MHz without, fail | 160.41 to 166.36 MHz | 62,338 TRELLIS_COMB (74.5 percent), 33,825 TRELLIS_FF, 102 DP16KD. Every seed meets every clock with no hold violation; seeds 2 and 3 on their first routing pass, seed 1 after two rip-up passes (-0.10 ns after the first). No framer endpoint is among the worst. The worst core paths: the links' timing_valid into the L1 pipeline's frame register (seed 1, 8.27 ns, 6.77 ns of routing), the counter readout's address into its amount (seed 2, 8.19 ns), sector 3's sorter output into the board sorter (seed 3, 8.16 ns). The PLL build at seed 1 without rip-up misses the core at the link phase into the crossing buffers' phase copies 18 and 19 (3 endpoints, 8.40 ns) and Ethernet at the readout FIFO's flush state (2 endpoints, 8.10 ns). With rip-up the core meets after 50 passes (46 of them at WNS -0.09 ns, 77 minutes of routing) and Ethernet still misses at the same two endpoints (8.09 ns): the readout enable register, 1.95 ns of routing away, through the FIFO's empty flag, the transmitter's start decision (read_hold) and back into the FIFO's flush state, with 6.6 ns of routing across three places. Seeds 2 and 3 of the PLL build ended their first routing pass at WNS -0.28 and -0.23 ns; their rip-up passes took several minutes each and alternated between -0.04 and -0.28 ns, and they were stopped after 4 and 24 passes for run 30 | the readout enable taken from a copy register beside the transmitter and the FIFO, so that the route from the readout registers leaves that path (a57d961), run 30 |
-| 30 | a57d961, seeds 1 to 3 and the PLL build at seed 1 with `make board-pnr`; the PLL build also once without rip-up | seed 1 123.21 MHz, seed 2 123.70 MHz, seed 3 128.07 MHz, met; PLL build 118.04 MHz without rip-up, fail; with rip-up not finished | 129.37, 130.12 and 133.00 MHz, met; PLL build 135.39 MHz without rip-up, met | 160.44 to 168.63 MHz | 62,338 TRELLIS_COMB (74.5 percent), 33,826 TRELLIS_FF, 102 DP16KD. Every seed meets every clock with no hold violation on its first routing pass, 19 to 20 minutes of routing on seeds 1 and 3. The worst core paths run from sector 0's sorter outputs into the board sorter (seed 1, 8.12 ns, 6.46 ns of routing; seed 3, 7.81 ns); seed 1's worst Ethernet path from the readout FIFO's empty flag into the transmitter's read address (7.73 ns, 6.44 ns of routing). The PLL build without rip-up meets every clock but the core, which fails 3 endpoints: sector 0's side engine into its sorter's valid bits (8.47 ns, 6.69 ns of routing) and the links' timing_valid into the L1 pipeline's frame register (8.32 ns); Ethernet meets, so run 29's readout path is gone. Routed with rip-up, its first pass ended at WNS -0.16 ns and its next three at -0.03 ns, and it was still routing after 80 minutes when the work landed; `flow/check_plls.py` passes for its four PLLs. The picture `placement_run30_pll.png` shows the PLL build | none yet: the PLL build's core miss is 0.16 ns at paths that differ from build to build (README, known issues) |
+| 30 | a57d961, seeds 1 to 3 and the PLL build at seed 1 with `make board-pnr`; the PLL build also once without rip-up | seed 1 123.21 MHz, seed 2 123.70 MHz, seed 3 128.07 MHz, met; PLL build 118.04 MHz without rip-up, fail; with rip-up not finished | 129.37, 130.12 and 133.00 MHz, met; PLL build 135.39 MHz without rip-up, met | 160.44 to 168.63 MHz | 62,338 TRELLIS_COMB (74.5 percent), 33,826 TRELLIS_FF, 102 DP16KD. Every seed meets every clock with no hold violation on its first routing pass, 19 to 20 minutes of routing on seeds 1 and 3. The worst core paths run from sector 0's sorter outputs into the board sorter (seed 1, 8.12 ns, 6.46 ns of routing; seed 3, 7.81 ns); seed 1's worst Ethernet path from the readout FIFO's empty flag into the transmitter's read address (7.73 ns, 6.44 ns of routing). The PLL build without rip-up meets every clock but the core, which fails 3 endpoints: sector 0's side engine into its sorter's valid bits (8.47 ns, 6.69 ns of routing) and the links' timing_valid into the L1 pipeline's frame register (8.32 ns); Ethernet meets, so run 29's readout path is gone. Routed with rip-up, its first pass ended at WNS -0.16 ns and its later passes at -0.03 and 0.00 ns with arcs still ripped up; it had not finished after 80 minutes of routing and was stopped at the landing; `flow/check_plls.py` passes for its four PLLs. The picture `placement_run30_pll.png` shows the PLL build | none yet: the PLL build's core miss is 0.16 ns at paths that differ from build to build (README, known issues) |
 
 Run 14, `flow/check_timing.py`:
 
