@@ -123,24 +123,23 @@ Open: every item of the known issues below.
    bits later through a lower rotation and a phase step of 2 give periods of 13 to 15 bits against the 16
    that the section states. Both happen only at an alignment, with board_valid = 0. Taking the boundary
    without the register costs the framer 12 MHz out of context (145.60 to 133.03 MHz).
-3. Timing margin of the complete image: on design a57d961 (run 30) seeds 1, 2 and 3 meet every clock on
-   their first routing pass, seed 1 the core by 2.5 percent (123.21 MHz) and Ethernet by 3.5 percent
-   (129.37 MHz), and no unit has the third of margin that the flow aims at. The worst paths carry 5 to 7
-   ns of routing in 8.3 ns at 75 percent utilization and move from seed to seed. The PLL build of a57d961 at seed 1, routed
-   without rip-up, misses the core at 118.04 MHz, 0.16 ns over, at sector 0's side engine into its
-   sorter and at the links' timing_valid into the L1 pipeline, and meets Ethernet at 135.39 MHz; routed
-   with rip-up it reached WNS -0.03 and 0.00 ns but had not finished after 80 minutes of routing (run 30). On the
-   designs before, d913fae failed seed 2 at the framer's parity bit (run 28) and 85f8665 failed the
-   PLL build's Ethernet clock at the readout FIFO's flush state behind the readout enable (run 29);
-   both paths were cut. Placing and routing 5 percent above the plan changed neither the placement nor
-   the figures of seed 1 (run 27), so the flow routes against the plan. nextpnr's timing-driven rip-up
-   fixes first-pass misses of about 0.1 ns but alternated between a few states for its 50 passes on
-   some placements (run 26 seed 1, run 28 seed 2), and router2 does not converge at this utilization
-   (`runs/board/`). Clock-crossing delays are listed, not
-   bounded, and the register bridge's acknowledge tag and flush flag now have one Ethernet cycle less to
-   settle than the other crossing fields (`doc/host.rst`, section 4). nextpnr 0.11.1 applies the delay
-   between related clocks with the opposite sign in its hold analysis (upstream pull request 1801) and
-   does not hold-check clocks without a common driver.
+3. Timing margin of the complete image: on design a57d961 (run 30) seeds 1, 2 and 3 meet every clock on their
+   first routing pass, seed 1 the core by 2.5 percent (123.21 MHz) and Ethernet by 3.5 percent (129.37 MHz),
+   and no unit has the third of margin that the flow aims at. The worst paths carry 5 to 7 ns of routing in
+   8.3 ns at 75 percent utilization and move from seed to seed. The PLL build of a57d961 at seed 1, routed
+   without rip-up, misses the core at 118.04 MHz, 0.16 ns over, at sector 0's side engine into its sorter and
+   at the links' timing_valid into the L1 pipeline, and meets Ethernet at 135.39 MHz; routed with rip-up it
+   reached WNS -0.03 and 0.00 ns but had not finished after 80 minutes of routing (run 30). On the designs
+   before, d913fae failed seed 2 at the framer's parity bit (run 28) and 85f8665 failed the PLL build's
+   Ethernet clock at the readout FIFO's flush state behind the readout enable (run 29); both paths were cut.
+   Placing and routing 5 percent above the plan changed neither the placement nor the figures of seed 1 (run
+   27), so the flow routes against the plan. nextpnr's timing-driven rip-up fixes first-pass misses of about
+   0.1 ns but alternated between a few states for its 50 passes on some placements (run 26 seed 1, run 28 seed
+   2), and router2 does not converge at this utilization (`runs/board/`). Clock-crossing delays are listed,
+   not bounded, and the register bridge's acknowledge tag and flush flag now have one Ethernet cycle less to
+   settle than the other crossing fields (`doc/host.rst`, section 4). nextpnr 0.11.1 applies the delay between
+   related clocks with the opposite sign in its hold analysis (upstream pull request 1801) and does not
+   hold-check clocks without a common driver.
 4. Relock within 10 ms: the PLL build takes 16.10 ms to valid frames and 17.67 ms to realigned links at the
    data sheet's 15 ms lock. The production build meets it on the measured sweep with an assumed 2 ms
    multiplier lock, and its worst case (every test failing late) is 19.55 ms. board_valid returns about
