@@ -28,13 +28,13 @@ module board_clocking #(
     output wire        rst_rx,
     output wire        rst_sram,
 
-    input  wire [1:0]  phase,
     input  wire        timing_aligned,
     input  wire        links_ready,
     input  wire        bc0_seen,
     output wire        board_valid,
     output wire        align_deadline,
-    output wire        lanes_quiet,
+    output wire        park_request,
+    input  wire        lanes_parked,
 
     output wire        bridge_open,
 
@@ -101,7 +101,7 @@ module board_clocking #(
         .timing_aligned (timing_aligned),
         .links_ready    (links_ready),
         .bc0_seen       (bc0_seen),
-        .quiet_ack      (lanes_quiet),
+        .quiet_ack      (lanes_parked),
         .select_local   (select_local),
         .edge_pll_reset (edge_pll_reset),
         .eclk_stop      (eclk_stop),
@@ -166,28 +166,16 @@ module board_clocking #(
     reset_sync rx_reset_sync    (.clk(rgmii_rxc),  .request(~lock_eth | host_reset[4]),      .reset(rst_rx));
 
     // ========================================================================
-    // Levels and lane parking
+    // Levels
     // ========================================================================
-    wire quiet_request;
-
+    // The park request goes to the output lanes, which park at their own
+    // word boundary and answer with lanes_parked.
     link_sync #(.WIDTH(3)) core_levels (
         .clk  (clk_core),
         .din  ({board_valid_aon, quiet_request_aon, align_deadline_aon}),
-        .dout ({board_valid, quiet_request, align_deadline})
+        .dout ({board_valid, park_request, align_deadline})
     );
 
     link_sync eth_levels (.clk(clk_eth), .din(bridge_open_aon), .dout(bridge_open));
-
-    // A quiet request parks every lane low from the next crossing on, after
-    // the forwarded clock has finished its pulse.
-    reg quiet = 1'b0;
-
-    always @(posedge clk_core)
-        if (rst_core)
-            quiet <= 1'b0;
-        else if (phase == 2'd2 && quiet_request)
-            quiet <= 1'b1;
-
-    assign lanes_quiet = quiet;
 
 endmodule

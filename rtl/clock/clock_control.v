@@ -162,13 +162,18 @@ module clock_control #(
             end
 
             // The reference select moves only inside this state, two cycles
-            // after the edge PLLs entered reset.
+            // after the edge PLLs entered reset. The timer runs from the
+            // first cycle of the reset, which some entries raise a cycle
+            // before this state and others in it, so the pulse is always
+            // RESET_CYCLES + 1 long.
             PLL_RESET: begin
                 bridge_open    <= 1'b0;
                 edge_pll_reset <= 1'b1;
                 eclk_stop      <= 1'b1;
                 divider_reset  <= 1'b1;
                 core_reset     <= 1'b1;
+                if (!edge_pll_reset)
+                    timer <= 19'd0;
                 if (timer == 19'd2)
                     select_local <= on_local;
                 if (timer == RESET_CYCLES[18:0]) begin

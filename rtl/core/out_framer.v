@@ -17,6 +17,8 @@ module out_framer #(
     input  wire [11:0]       bx,
     input  wire              board_valid,
     input  wire [3:0]        rotation,
+    input  wire              park,
+    output reg               parked,
 
     input  wire              cand_strobe,
     input  wire [11:0]       cand_bx,
@@ -178,6 +180,9 @@ module out_framer #(
             group[lane] = frame[71 - 12*lane - 4*phase -: 4];
     end
 
+    // Slots parked low in this cycle, slot 0 in bit 3 as on the lanes
+    wire [3:0] park_bits;
+
     genvar index;
     generate
         for (index = 0; index < 6; index = index + 1) begin : shift
@@ -187,7 +192,7 @@ module out_framer #(
                 history[index] <= rst ? 12'd0 : {history[index][7:0], group[index]};
 
             always @(posedge clk)
-                lane_bits[4*index +: 4] <= rst ? 4'd0 : window[index][rotation +: 4];
+                lane_bits[4*index +: 4] <= rst ? 4'd0 : window[index][rotation +: 4] & ~park_bits;
         end
     endgenerate
 
@@ -210,6 +215,22 @@ module out_framer #(
     wire        word_start   = phase == rotation[3:2] || (rotation[3:2] == 2'd3 && phase == 2'd0);
     wire        rise         = word_start && rise_allowed[start_slot];
 
+    // Park: a request stops every lane and the clock from the next word
+    // boundary at which the clock may rise, so the last high half and the
+    // last word both leave whole. Only a core reset ends it.
+    wire        park_now     = park && rise;
+    wire [3:0]  park_slots   = parked ? 4'b1111 : park_now ? rise_slots : 4'b0000;
+
+    assign park_bits = {park_slots[0], park_slots[1], park_slots[2], park_slots[3]};
+
+    initial parked = 1'b0;
+
+    always @(posedge clk)
+        if (rst)
+            parked <= 1'b0;
+        else if (park_now)
+            parked <= 1'b1;
+
     // Bits from the last rising edge to slot 0 of the next cycle, saturating
     // at 16, and the slots in which it allows a rise or continues the high half
     wire [4:0]  since_next  = (since_rise >= 5'd12) ? 5'd16 : since_rise + 5'd4;
@@ -227,7 +248,8 @@ module out_framer #(
 
             // Slot 0 leaves first, on clock_bits[3]
             always @(posedge clk)
-                clock_bits[3 - slot] <= !rst && (high_left[slot] || (rise && rise_slots[slot]));
+                clock_bits[3 - slot] <= !rst && !park_slots[slot] &&
+                                        (high_left[slot] || (rise && rise_slots[slot]));
         end
     endgenerate
 

@@ -42,6 +42,8 @@ module trigger_core #(
 
     output wire [6*4-1:0] lane_bits,
     output wire [3:0]     clock_bits,
+    input  wire           park,
+    output wire           parked,
 
     output wire [31:0]    vote_drop,
     output wire [11:0]    drop_bx,
@@ -267,6 +269,8 @@ module trigger_core #(
         .bx            (bx),
         .board_valid   (board_valid),
         .rotation      ({2'd0, fc_slot} + 4'd4 * LAUNCH_CYCLES[3:0]),
+        .park          (park),
+        .parked        (parked),
         .cand_strobe   (record_strobe),
         .cand_bx       (record_bx),
         .cand_good     (record_good),

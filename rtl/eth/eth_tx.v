@@ -70,6 +70,8 @@ module eth_tx #(
     reg  [2:0]  state          = IDLE;
     reg  [10:0] left           = 11'd0;
     reg  [1:0]  kind           = KIND_ARP;
+    reg  [47:0] src_mac        = 48'd0;
+    reg  [31:0] src_ip         = 32'd0;
     reg  [47:0] dst_mac        = 48'd0;
     reg  [31:0] dst_ip         = 32'd0;
     reg  [15:0] dst_port       = 16'd0;
@@ -128,8 +130,8 @@ module eth_tx #(
                 3'd7: ip_sum <= is_udp ? 20'h0C511 : 20'h0C501;
                 3'd6: ip_sum <= ip_sum + {4'd0, ip_total};
                 3'd5: ip_sum <= ip_sum + {4'd0, ident};
-                3'd4: ip_sum <= ip_sum + {4'd0, cfg_ip[31:16]};
-                3'd3: ip_sum <= ip_sum + {4'd0, cfg_ip[15:0]};
+                3'd4: ip_sum <= ip_sum + {4'd0, src_ip[31:16]};
+                3'd3: ip_sum <= ip_sum + {4'd0, src_ip[15:0]};
                 3'd2: ip_sum <= ip_sum + {4'd0, dst_ip[31:16]};
                 3'd1: ip_sum <= ip_sum + {4'd0, dst_ip[15:0]};
                 default: ip_sum <= {4'd0, ip_sum[15:0]} + {16'd0, ip_sum[19:16]};
@@ -143,11 +145,11 @@ module eth_tx #(
     wire [15:0] ip_checksum = ~ip_sum[15:0];
     wire [15:0] udp_length  = {5'd0, payload_length} + 16'd8;
 
-    wire [335:0] arp_header = {dst_mac, cfg_mac, 16'h0806,
-                               64'h0001_0800_0604_0002, cfg_mac, cfg_ip, dst_mac, dst_ip};
-    wire [335:0] ip_header  = {dst_mac, cfg_mac, 16'h0800,
+    wire [335:0] arp_header = {dst_mac, src_mac, 16'h0806,
+                               64'h0001_0800_0604_0002, src_mac, src_ip, dst_mac, dst_ip};
+    wire [335:0] ip_header  = {dst_mac, src_mac, 16'h0800,
                                16'h4500, ip_total, ident, 16'h4000, 8'h40, is_udp ? 8'h11 : 8'h01,
-                               ip_checksum, cfg_ip, dst_ip,
+                               ip_checksum, src_ip, dst_ip,
                                is_udp ? {src_port, dst_port, udp_length, 16'h0000}
                                       : {16'h0000, icmp_checksum, 32'h0}};
     wire [335:0] header     = (kind == KIND_ARP) ? arp_header : ip_header;
@@ -196,6 +198,10 @@ module eth_tx #(
                 if (reply_valid | pick_rs | pick_ro) begin
                     kind           <= reply_valid ? (reply_arp ? KIND_ARP : KIND_ICMP)
                                     : pick_rs ? KIND_RS : KIND_RO;
+                    // Addresses are taken once per frame, so a register
+                    // write never splits one
+                    src_mac        <= cfg_mac;
+                    src_ip         <= cfg_ip;
                     dst_mac        <= reply_valid ? reply_mac : pick_rs ? rs_dst_mac  : ro_dst_mac;
                     dst_ip         <= reply_valid ? reply_ip  : pick_rs ? rs_dst_ip   : ro_dst_ip;
                     dst_port       <= pick_rs ? rs_dst_port : ro_dst_port;

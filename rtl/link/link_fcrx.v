@@ -42,6 +42,8 @@ module link_fcrx #(
     wire [7:0]  eye_width;
     wire [7:0]  attempts;
     reg         commissioned;
+    reg  [6:0]  stored_start;
+    reg  [7:0]  stored_width;
     reg         verdict_strobe;
     reg         verdict_good;
     reg         lost;
@@ -59,6 +61,8 @@ module link_fcrx #(
         held_offset = 2'd0;
         commissioned = 1'b0;
         stored_tap   = 7'd0;
+        stored_start = 7'd0;
+        stored_width = 8'd0;
         errors       = 16'd0;
     end
 
@@ -129,7 +133,9 @@ module link_fcrx #(
     );
     /* verilator lint_on PINCONNECTEMPTY */
 
-    // Commissioned tap, kept through every reset
+    // Commissioned tap and its eye, kept through every reset. A later
+    // alignment at the stored tap sees an eye of one tap, so the eye of the
+    // record is the commissioning sweep's.
     always @(posedge clk) begin
         was_aligned <= aligned & ~rst;
         if (commission)
@@ -137,6 +143,8 @@ module link_fcrx #(
         else if (aligned & ~was_aligned & ~commissioned) begin
             commissioned <= 1'b1;
             stored_tap   <= tap;
+            stored_start <= eye_start;
+            stored_width <= eye_width;
         end
     end
 
@@ -185,6 +193,6 @@ module link_fcrx #(
     assign strobe = word_strobe & aligned;
     assign good   = valid;
     assign flags  = data;
-    assign status = {aligned, commissioned, delay_limit, rotation, tap, eye_start, eye_width, attempts};
+    assign status = {aligned, commissioned, delay_limit, rotation, tap, stored_start, stored_width, attempts};
 
 endmodule

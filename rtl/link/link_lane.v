@@ -38,7 +38,7 @@ module link_lane (
 
     // Words with their nominal crossing
     output wire        out_strobe,
-    output wire [5:0]  out_nominal,
+    output wire [7:0]  out_nominal,
     output wire [1:0]  out_offset,
 
     // Status
@@ -209,7 +209,7 @@ module link_lane (
     assign need       = ~locked;
     assign crossing   = s_count;
     assign out_strobe = strobe & locked;
-    assign out_nominal = n_count[5:0];
+    assign out_nominal = {n_count[11:10], n_count[5:0]};
     assign status     = {locked, delay_limit, select, rotation, tap, eye_start, eye_width, relocks};
     assign counters   = {4'd0, overflows, label_errors, align_errors};
 

@@ -25,6 +25,9 @@ module link_timing (
     output wire        run_boundary,
     output reg  [11:0] cmd_crossing,
     output reg  [11:0] read_crossing,
+    output reg  [5:0]  read_run,
+    output reg  [5:0]  bx_run,
+    output reg  [17:0] run_offset,
     output reg  [1:0]  fc_slot,
     output reg  [7:0]  bc0_errors
 );
@@ -45,6 +48,9 @@ module link_timing (
         timing_valid  = 1'b0;
         cmd_crossing  = 12'd0;
         read_crossing = 12'd0;
+        read_run      = 6'd0;
+        bx_run        = 6'd3;
+        run_offset    = 18'd0;
         bc0_errors    = 8'd0;
         fc_slot       = 2'd0;
     end
@@ -86,19 +92,38 @@ module link_timing (
     end
 
     // Crossing counters, restarted by BC0
+    wire [11:0] read_next = start_orbit ? LAST_CROSSING : next_crossing(read_crossing);
+
     always @(posedge clk) begin
         if (last_phase) begin
             if (start_orbit) begin
-                bx            <= 12'd2;
-                cmd_crossing  <= 12'd0;
-                read_crossing <= LAST_CROSSING;
+                bx           <= 12'd2;
+                cmd_crossing <= 12'd0;
             end else begin
-                bx            <= next_crossing(bx);
-                cmd_crossing  <= next_crossing(cmd_crossing);
-                read_crossing <= next_crossing(read_crossing);
+                bx           <= next_crossing(bx);
+                cmd_crossing <= next_crossing(cmd_crossing);
             end
+            read_crossing <= read_next;
         end
     end
+
+    // Running counts of bx and of the read crossing, never restarted, for
+    // the crossing buffers, whose sixteen slots must follow each other
+    // through the orbit wrap. run_offset holds the running count minus the
+    // read crossing, as it will be for a word of N bits 11 and 10 equal to
+    // 00, 01 or 10, and 11: it grows by 44 (3,564 mod 64) at each wrap, so a
+    // word of the next orbit takes 44 more and one of the last orbit 44 less.
+    wire [5:0] run_next  = read_run + 6'd1;
+    wire [5:0] base_next = run_next - read_next[5:0];
+
+    always @(posedge clk)
+        if (last_phase) begin
+            read_run   <= run_next;
+            bx_run     <= bx_run + 6'd1;
+            run_offset <= {(read_next[11:10] == 2'b00) ? base_next - 6'd44 : base_next,
+                           base_next,
+                           read_next[11] ? base_next + 6'd44 : base_next};
+        end
 
     // Timing state: valid from a BC0, cleared by resync until the next BC0
     always @(posedge clk) begin

@@ -111,6 +111,9 @@ module link_top #(
     always @(posedge right_clk)
         right_phy_rst <= right_rst;
     wire [11:0] read_crossing;
+    wire [5:0]  read_run;
+    wire [5:0]  bx_run;
+    wire [17:0] run_offset;
     wire [1:0]  phase_next;
     wire        fc_strobe;
     wire        fc_good;
@@ -188,6 +191,9 @@ module link_top #(
         .run_boundary  (run_boundary),
         .cmd_crossing  (cmd_crossing),
         .read_crossing (read_crossing),
+        .read_run      (read_run),
+        .bx_run        (bx_run),
+        .run_offset    (run_offset),
         .fc_slot       (fc_slot),
         .bc0_errors    (bc0_errors)
     );
@@ -320,7 +326,7 @@ module link_top #(
     wire [95:0]   lane_bits;
     wire [47:0]   lane_cycle;
     wire [23:0]   lane_need;
-    wire [143:0]  lane_nominal;
+    wire [191:0]  lane_nominal;
     wire [47:0]   lane_offset;
     wire [887:0]  lane_status;
     wire [767:0]  lane_counters;
@@ -329,7 +335,7 @@ module link_top #(
     wire [23:0]   xb_strobe_link;
     wire [23:0]   xb_strobe;
     wire [287:0]  xb_in_word;
-    wire [143:0]  xb_in_nominal;
+    wire [191:0]  xb_in_nominal;
     wire [47:0]   xb_in_offset;
     wire [23:0]   in_service;
     wire [23:0]   ok_ahead;
@@ -488,7 +494,7 @@ module link_top #(
                 .need            (lane_need[i]),
                 .crossing        (lane_crossing[12*i +: 12]),
                 .out_strobe      (xb_strobe_link[i]),
-                .out_nominal     (lane_nominal[6*i +: 6]),
+                .out_nominal     (lane_nominal[8*i +: 8]),
                 .out_offset      (lane_offset[2*i +: 2]),
                 .status          (lane_status[37*i +: 37]),
                 .counters        (lane_counters[32*i +: 32])
@@ -498,20 +504,20 @@ module link_top #(
         for (i = 0; i < 12; i = i + 1) begin : left
             assign xb_strobe[i]           = xb_strobe_link[i];
             assign xb_in_word[12*i +: 12] = lane_word[12*i +: 12];
-            assign xb_in_nominal[6*i +: 6] = lane_nominal[6*i +: 6];
+            assign xb_in_nominal[8*i +: 8] = lane_nominal[8*i +: 8];
             assign xb_in_offset[2*i +: 2] = lane_offset[2*i +: 2];
         end
 
         for (i = 12; i < 24; i = i + 1) begin : right
-            wire [19:0] popped;
+            wire [21:0] popped;
 
             link_fifo #(
-                .WIDTH (20)
+                .WIDTH (22)
             ) fifo (
                 .wr_clk   (right_clk),
                 .wr_open  (right_open),
                 .wr_en    (xb_strobe_link[i]),
-                .wr_data  ({lane_offset[2*i +: 2], lane_nominal[6*i +: 6], lane_word[12*i +: 12]}),
+                .wr_data  ({lane_offset[2*i +: 2], lane_nominal[8*i +: 8], lane_word[12*i +: 12]}),
                 .overflow (fifo_overflow[i-12]),
                 .rd_clk   (clk),
                 .rd_open  (core_open),
@@ -520,8 +526,8 @@ module link_top #(
             );
 
             assign xb_in_word[12*i +: 12] = popped[11:0];
-            assign xb_in_nominal[6*i +: 6] = popped[17:12];
-            assign xb_in_offset[2*i +: 2] = popped[19:18];
+            assign xb_in_nominal[8*i +: 8] = popped[19:12];
+            assign xb_in_offset[2*i +: 2] = popped[21:20];
         end
 
         for (i = 0; i < 24; i = i + 1) begin : buffer
@@ -538,12 +544,13 @@ module link_top #(
                 .offset_changed (offset_changed),
                 .restart        (host_ok & host_restart[i]),
                 .phase          (buffer_phase),
-                .bx_low         (bx[5:0]),
+                .bx_run         (bx_run),
+                .run_offset     (run_offset),
                 .in_strobe      (xb_strobe[i]),
                 .in_word        (xb_in_word[12*i +: 12]),
-                .in_nominal     (xb_in_nominal[6*i +: 6]),
+                .in_nominal     (xb_in_nominal[8*i +: 8]),
                 .in_offset      (xb_in_offset[2*i +: 2]),
-                .read_slot      (read_crossing[5:0]),
+                .read_slot      (read_run),
                 .read_enable    (timing_valid),
                 .xb_word        (xb_words[12*i +: 12]),
                 .xb_ok          (xb_link_ok[i]),
@@ -830,7 +837,8 @@ module link_top #(
     wire [31:0] rec_counters = record[31:0];
 
     // Arrival offset from the stamp of the latest word: A = D + bx - N - back,
-    // where back takes bx at the write back to the crossing of the first bit
+    // with bx - N from the two running counts of the stamp, so it holds across
+    // the orbit wrap, and back taking bx at the write to the first bit's crossing
     // Bit time of the first bit before the write cycle ends, relative to the
     // crossing boundary: 4 * phase - offset - 8 - slot, less the right-side
     // transfer; a table, so the status path holds no carry chain

@@ -2,9 +2,10 @@
 // link_xbuf.v  Crossing buffer of one link
 // ============================================================================
 
-// Sixteen slots indexed by N mod 16, each holding the word and N[5:4] as a
-// tag. A slot is presented only when its tag matches the crossing read and
-// its word is a valid segment, so idle, late and missing words read as zero.
+// Sixteen slots indexed by a crossing count that runs on through the orbit
+// wrap, each holding the word and count bits 5 and 4 as a tag. A slot is
+// presented only when its tag matches the crossing read and its word is a
+// valid segment, so idle, late and missing words read as zero.
 
 module link_xbuf (
     input  wire        clk,
@@ -13,10 +14,11 @@ module link_xbuf (
     input  wire        offset_changed,
     input  wire        restart,
     input  wire [1:0]  phase,
-    input  wire [5:0]  bx_low,
+    input  wire [5:0]  bx_run,
+    input  wire [17:0] run_offset,
     input  wire        in_strobe,
     input  wire [11:0] in_word,
-    input  wire [5:0]  in_nominal,
+    input  wire [7:0]  in_nominal,
     input  wire [1:0]  in_offset,
     input  wire [5:0]  read_slot,
     input  wire        read_enable,
@@ -52,9 +54,22 @@ module link_xbuf (
         enabled       = 1'b0;
     end
 
+    // Running index of the word: N bits 5 to 0 plus the offset of the
+    // running count for N's orbit, picked by N bits 11 and 10
+    reg  [5:0] word_offset;
+
+    always @*
+        case (in_nominal[7:6])
+            2'b00:   word_offset = run_offset[5:0];
+            2'b11:   word_offset = run_offset[17:12];
+            default: word_offset = run_offset[11:6];
+        endcase
+
+    wire [5:0] in_index = in_nominal[5:0] + word_offset;
+
     always @(posedge clk)
         if (in_strobe)
-            slots[in_nominal[3:0]] <= {in_nominal[5:4], in_word};
+            slots[in_index[3:0]] <= {in_index[5:4], in_word};
 
     // Service: sixteen writes without a gap, so no slot holds an older word
     // whose tag could match. The service level moves only at the end of a
@@ -84,7 +99,7 @@ module link_xbuf (
     // Arrival stamp of the latest word
     always @(posedge clk)
         if (in_strobe)
-            arrival_stamp <= {bx_low, phase, in_offset, in_nominal};
+            arrival_stamp <= {bx_run, phase, in_offset, in_index};
 
     // Read for presentation at the next phase 0. The slot number is copied at
     // the end of phase 0, so the read address is local and settled by phase 2.
@@ -119,8 +134,8 @@ module link_xbuf (
 
     always @(posedge clk)
         if (phase == 2'd1) begin
-            ahead_write   <= in_strobe & (in_nominal[3:0] == slot[3:0]);
-            ahead_written <= open_ahead & (in_nominal[5:4] == slot[5:4]);
+            ahead_write   <= in_strobe & (in_index[3:0] == slot[3:0]);
+            ahead_written <= open_ahead & (in_index[5:4] == slot[5:4]);
             ahead_kept    <= open_ahead & (entry[13:12] == slot[5:4]);
         end
 

@@ -51,7 +51,7 @@ module l1trig_top #(
     wire clk_aon, clk_eth, clk_sram, clk_sram_shift;
     wire eclk_l, clk_core, eclk_r, clk_word_r;
     wire rst_core, rst_right, rst_eth, rst_rx, rst_sram;
-    wire board_valid, lanes_quiet;
+    wire board_valid, park_request;
     wire bridge_open_aon, clock_present;
     wire [3:0] clock_state;
     wire [7:0] relock_count, loss_count;
@@ -84,13 +84,13 @@ module l1trig_top #(
         .rst_eth          (rst_eth),
         .rst_rx           (rst_rx),
         .rst_sram         (rst_sram),
-        .phase            (phase),
         .timing_aligned   (links_aligned),
         .links_ready      (1'b1),
         .bc0_seen         (bc0_seen),
         .board_valid      (board_valid),
         .align_deadline   (),
-        .lanes_quiet      (lanes_quiet),
+        .park_request     (park_request),
+        .lanes_parked     (lanes_parked),
         .bridge_open      (),
         .aon_reg_valid    (1'b0),
         .aon_reg_write    (1'b0),
@@ -227,10 +227,19 @@ module l1trig_top #(
     // ========================================================================
     // Output lanes and forwarded clock
     // ========================================================================
-    reg  [11:0] frame_word = 12'd0;
-    reg  [11:0] right_held = 12'd0;
-    reg  [3:0]  lane_bits  = 4'd0;
-    reg  [3:0]  clock_bits = 4'd0;
+    reg  [11:0] frame_word   = 12'd0;
+    reg  [11:0] right_held   = 12'd0;
+    reg  [3:0]  lane_bits    = 4'd0;
+    reg  [3:0]  clock_bits   = 4'd0;
+    reg         lanes_parked = 1'b0;
+
+    // The word boundary here is the crossing boundary, so a park request
+    // parks the lanes from the next crossing on, after the clock's pulse
+    always @(posedge clk_core)
+        if (rst_core)
+            lanes_parked <= 1'b0;
+        else if (phase == 2'd2 && park_request)
+            lanes_parked <= 1'b1;
 
     always @(posedge clk_core) begin
         if (right_valid)
@@ -244,7 +253,7 @@ module l1trig_top #(
             2'd1: begin lane_bits <= frame_word[7:4];  clock_bits <= 4'b1100; end
             default: begin lane_bits <= frame_word[3:0]; clock_bits <= 4'b0000; end
         endcase
-        if (lanes_quiet) begin
+        if (lanes_parked) begin
             lane_bits  <= 4'd0;
             clock_bits <= 4'd0;
         end

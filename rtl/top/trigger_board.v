@@ -59,7 +59,7 @@ module trigger_board #(
     wire clk_eth, clk_sram, clk_sram_shift;
     wire eclk_l, clk_core, eclk_r, clk_word_r;
     wire rst_core, rst_right, rst_eth, rst_rx, rst_sram;
-    wire board_valid_run, align_deadline, links_ready, lanes_quiet, bridge_open;
+    wire board_valid_run, align_deadline, links_ready, park_request, lanes_parked, bridge_open;
     wire bridge_open_aon, board_valid_aon, clock_present;
     wire [3:0] clock_state;
     wire timing_valid;
@@ -98,13 +98,13 @@ module trigger_board #(
         .rst_eth          (rst_eth),
         .rst_rx           (rst_rx),
         .rst_sram         (rst_sram),
-        .phase            (phase),
         .timing_aligned   (timing_valid),
         .links_ready      (links_ready),
         .bc0_seen         (timing_valid),
         .board_valid      (board_valid_run),
         .align_deadline   (align_deadline),
-        .lanes_quiet      (lanes_quiet),
+        .park_request     (park_request),
+        .lanes_parked     (lanes_parked),
         .bridge_open      (bridge_open),
         .aon_reg_valid    (aon_reg_valid),
         .aon_reg_write    (aon_reg_write),
@@ -303,6 +303,8 @@ module trigger_board #(
         .swap_count         (swap_count),
         .lane_bits          (lane_bits),
         .clock_bits         (clock_bits),
+        .park               (park_request),
+        .parked             (lanes_parked),
         .vote_drop          (vote_drop),
         .drop_bx            (drop_bx),
         .record_strobe      (record_strobe),
@@ -318,9 +320,7 @@ module trigger_board #(
     // ========================================================================
     // Output lanes and forwarded clock
     // ========================================================================
-    // The clocking block parks every lane low from a crossing boundary
-    // before a planned clock switch.
-    wire [27:0] pad_bits = lanes_quiet ? 28'd0 : {clock_bits, lane_bits};
+    wire [27:0] pad_bits = {clock_bits, lane_bits};
     wire [6:0]  pads;
 
     genvar index;

@@ -56,6 +56,8 @@ module framer_ooc (
         .bx            (bx_q),
         .board_valid   (board_valid_q),
         .rotation      (rotation_q),
+        .park          (1'b0),
+        .parked        (),
         .cand_strobe   (cand_strobe_q),
         .cand_bx       (cand_bx_q),
         .cand_good     (cand_good_q),

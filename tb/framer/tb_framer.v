@@ -54,6 +54,8 @@ module tb_framer #(
         .bx            (bx),
         .board_valid   (board_valid),
         .rotation      (rotation),
+        .park          (1'b0),
+        .parked        (),
         .cand_strobe   (cand_strobe),
         .cand_bx       (cand_bx),
         .cand_good     (cand_good),

@@ -134,6 +134,8 @@ module tb_core_ages #(
         .swap_count         (swap_count),
         .lane_bits          (lane_bits),
         .clock_bits         (clock_bits),
+        .park               (1'b0),
+        .parked             (),
         .vote_drop          (vote_drop),
         .drop_bx            (drop_bx),
         .record_strobe      (record_strobe),

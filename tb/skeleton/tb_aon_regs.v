@@ -107,7 +107,8 @@ module tb_aon_regs;
     wire        clk_aon, clk_eth, clk_sram, clk_sram_shift;
     wire        eclk_l, clk_core, eclk_r, clk_word_r;
     wire        rst_core, rst_right, rst_eth, rst_rx, rst_sram;
-    wire        board_valid, lanes_quiet, bridge_open;
+    wire        board_valid, park_request, bridge_open;
+    reg         lanes_parked = 1'b0;
     wire        clock_present, bridge_open_aon, board_valid_aon;
     wire [3:0]  clock_state;
     wire [7:0]  relock_count, loss_count;
@@ -153,13 +154,13 @@ module tb_aon_regs;
         .rst_eth          (rst_eth),
         .rst_rx           (rst_rx),
         .rst_sram         (rst_sram),
-        .phase            (phase),
         .timing_aligned   (timing),
         .links_ready      (ready),
         .bc0_seen         (bc0),
         .board_valid      (board_valid),
         .align_deadline   (align_deadline),
-        .lanes_quiet      (lanes_quiet),
+        .park_request     (park_request),
+        .lanes_parked     (lanes_parked),
         .bridge_open      (bridge_open),
         .aon_reg_valid    (reg_valid),
         .aon_reg_write    (reg_write),
@@ -189,6 +190,13 @@ module tb_aon_regs;
 
     always @(posedge clk_core)
         phase <= (rst_core || phase == 2'd2) ? 2'd0 : phase + 2'd1;
+
+    // Lanes park at a crossing boundary, as in the skeleton
+    always @(posedge clk_core)
+        if (rst_core)
+            lanes_parked <= 1'b0;
+        else if (phase == 2'd2 && park_request)
+            lanes_parked <= 1'b1;
 
     always @(rst_core)
         if (rst_core !== 1'b0)
