@@ -139,6 +139,16 @@ module clock_control #(
         deadline_count = 8'd0;
     end
 
+    // Every entry into PLL_RESET raises the edge PLL reset with the state,
+    // so the reset lasts exactly the state's RESET_CYCLES + 1 cycles
+    task enter_pll_reset;
+        begin
+            edge_pll_reset <= 1'b1;
+            timer          <= 19'd0;
+            state          <= PLL_RESET;
+        end
+    endtask
+
     always @(posedge clk) begin
         timer <= timer + 19'd1;
 
@@ -156,24 +166,17 @@ module clock_control #(
         end
 
         case (state)
-            START: begin
-                timer <= 19'd0;
-                state <= PLL_RESET;
-            end
+            START:
+                enter_pll_reset;
 
             // The reference select moves only inside this state, two cycles
-            // after the edge PLLs entered reset. The timer runs from the
-            // first cycle of the reset, which some entries raise a cycle
-            // before this state and others in it, so the pulse is always
-            // RESET_CYCLES + 1 long.
+            // after the edge PLLs entered reset.
             PLL_RESET: begin
                 bridge_open    <= 1'b0;
                 edge_pll_reset <= 1'b1;
                 eclk_stop      <= 1'b1;
                 divider_reset  <= 1'b1;
                 core_reset     <= 1'b1;
-                if (!edge_pll_reset)
-                    timer <= 19'd0;
                 if (timer == 19'd2)
                     select_local <= on_local;
                 if (timer == RESET_CYCLES[18:0]) begin
@@ -187,10 +190,8 @@ module clock_control #(
                 if (locked && timer >= STEP_CYCLES[18:0]) begin
                     timer <= 19'd0;
                     state <= ECLK_OFF;
-                end else if (timer == LOCK_TIMEOUT[18:0]) begin
-                    timer <= 19'd0;
-                    state <= PLL_RESET;
-                end
+                end else if (timer == LOCK_TIMEOUT[18:0])
+                    enter_pll_reset;
 
             ECLK_OFF:
                 if (timer == STEP_CYCLES[18:0]) begin
@@ -227,8 +228,7 @@ module clock_control #(
                     timer <= ALIGN_TIMEOUT[18:0];
                     if (!timing) begin
                         align_deadline <= 1'b0;
-                        timer          <= 19'd0;
-                        state          <= PLL_RESET;
+                        enter_pll_reset;
                     end
                 end
 
@@ -252,14 +252,12 @@ module clock_control #(
             // and only board_valid falls.
             RUN:
                 if (!locked || (missing && HOLDOVER == 0)) begin
-                    bridge_open    <= 1'b0;
-                    board_valid    <= 1'b0;
-                    edge_pll_reset <= 1'b1;
-                    core_reset     <= 1'b1;
-                    on_local       <= 1'b1;
-                    loss_count   <= loss_count + 8'd1;
-                    timer        <= 19'd0;
-                    state        <= PLL_RESET;
+                    bridge_open <= 1'b0;
+                    board_valid <= 1'b0;
+                    core_reset  <= 1'b1;
+                    on_local    <= 1'b1;
+                    loss_count  <= loss_count + 8'd1;
+                    enter_pll_reset;
                 end else if (missing) begin
                     board_valid <= 1'b0;
                     on_local    <= 1'b1;
@@ -273,11 +271,9 @@ module clock_control #(
             // the forwarded clock.
             FALLBACK:
                 if (!locked) begin
-                    bridge_open    <= 1'b0;
-                    edge_pll_reset <= 1'b1;
-                    core_reset     <= 1'b1;
-                    timer          <= 19'd0;
-                    state          <= PLL_RESET;
+                    bridge_open <= 1'b0;
+                    core_reset  <= 1'b1;
+                    enter_pll_reset;
                 end else if (clock_present) begin
                     bridge_open   <= 1'b0;
                     quiet_request <= 1'b1;
@@ -287,10 +283,8 @@ module clock_control #(
 
             SWITCH: begin
                 on_local <= 1'b0;
-                if ((quiet && timer >= STEP_CYCLES[18:0]) || timer == QUIET_TIMEOUT[18:0]) begin
-                    timer <= 19'd0;
-                    state <= PLL_RESET;
-                end
+                if ((quiet && timer >= STEP_CYCLES[18:0]) || timer == QUIET_TIMEOUT[18:0])
+                    enter_pll_reset;
             end
 
             default:
@@ -308,8 +302,7 @@ module clock_control #(
             if (HOLDOVER == 0 ? (state == PLL_LOCK || aligning) : (aligning && !locked)) begin
                 on_local       <= 1'b1;
                 align_deadline <= 1'b0;
-                timer          <= 19'd0;
-                state          <= PLL_RESET;
+                enter_pll_reset;
             end else if (HOLDOVER != 0 && aligning) begin
                 bridge_open    <= 1'b1;
                 on_local       <= 1'b1;

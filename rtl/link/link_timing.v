@@ -28,6 +28,8 @@ module link_timing (
     output reg  [5:0]  read_run,
     output reg  [5:0]  bx_run,
     output reg  [17:0] run_offset,
+    output reg  [17:0] read_target,
+    output reg         counter_moved,
     output reg  [1:0]  fc_slot,
     output reg  [7:0]  bc0_errors
 );
@@ -51,6 +53,7 @@ module link_timing (
         read_run      = 6'd0;
         bx_run        = 6'd3;
         run_offset    = 18'd0;
+        read_target   = 18'd0;
         bc0_errors    = 8'd0;
         fc_slot       = 2'd0;
     end
@@ -92,38 +95,94 @@ module link_timing (
     end
 
     // Crossing counters, restarted by BC0
-    wire [11:0] read_next = start_orbit ? LAST_CROSSING : next_crossing(read_crossing);
-
     always @(posedge clk) begin
         if (last_phase) begin
             if (start_orbit) begin
-                bx           <= 12'd2;
-                cmd_crossing <= 12'd0;
+                bx            <= 12'd2;
+                cmd_crossing  <= 12'd0;
+                read_crossing <= LAST_CROSSING;
             end else begin
-                bx           <= next_crossing(bx);
-                cmd_crossing <= next_crossing(cmd_crossing);
+                bx            <= next_crossing(bx);
+                cmd_crossing  <= next_crossing(cmd_crossing);
+                read_crossing <= next_crossing(read_crossing);
             end
-            read_crossing <= read_next;
         end
     end
 
     // Running counts of bx and of the read crossing, never restarted, for
     // the crossing buffers, whose sixteen slots must follow each other
     // through the orbit wrap. run_offset holds the running count minus the
-    // read crossing, as it will be for a word of N bits 11 and 10 equal to
-    // 00, 01 or 10, and 11: it grows by 44 (3,564 mod 64) at each wrap, so a
-    // word of the next orbit takes 44 more and one of the last orbit 44 less.
-    wire [5:0] run_next  = read_run + 6'd1;
-    wire [5:0] base_next = run_next - read_next[5:0];
+    // read crossing, as it is for a word of N bits 11 and 10 equal to 00,
+    // 01 or 10, and 11: it grows by 44 (3,564 mod 64) at each wrap, so a
+    // word of the next orbit takes 44 more and one of the last orbit 44
+    // less. Both candidates for the next crossing, with and without a BC0,
+    // are formed while the counters hold, so the last phase only picks one.
+    function [17:0] offsets;
+        input [5:0] run;
+        input [1:0] zone;
+        input [5:0] crossing_low;
+        reg   [5:0] base;
+        begin
+            base    = run - crossing_low;
+            offsets = {(zone == 2'b00) ? base - 6'd44 : base,
+                       base,
+                       zone[1] ? base + 6'd44 : base};
+        end
+    endfunction
+
+    // Bits 9 to 6 of the next crossing pick no offset
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire [11:0] crossing_on = next_crossing(read_crossing);
+    /* verilator lint_on UNUSEDSIGNAL */
+
+    // The running count less each offset: the crossing read as a word of
+    // each zone sees it, which the buffers compare with N without an adder
+    function [17:0] targets;
+        input [1:0] zone;
+        input [5:0] crossing_low;
+        begin
+            targets = {(zone == 2'b00) ? crossing_low + 6'd44 : crossing_low,
+                       crossing_low,
+                       zone[1] ? crossing_low - 6'd44 : crossing_low};
+        end
+    endfunction
+
+    reg [17:0] offset_on;
+    reg [17:0] offset_bc0;
+    reg [17:0] target_on;
+    reg [17:0] target_bc0;
+    reg        orbit_end;
+
+    initial begin
+        offset_on  = 18'd0;
+        offset_bc0 = 18'd0;
+        target_on  = 18'd0;
+        target_bc0 = 18'd0;
+        orbit_end  = 1'b0;
+        counter_moved = 1'b0;
+    end
+
+    always @(posedge clk) begin
+        offset_on  <= offsets(read_run + 6'd1, crossing_on[11:10], crossing_on[5:0]);
+        offset_bc0 <= offsets(read_run + 6'd1, LAST_CROSSING[11:10], LAST_CROSSING[5:0]);
+        target_on  <= targets(crossing_on[11:10], crossing_on[5:0]);
+        target_bc0 <= targets(LAST_CROSSING[11:10], LAST_CROSSING[5:0]);
+        orbit_end  <= (read_crossing == LAST_CROSSING - 12'd1);
+    end
 
     always @(posedge clk)
         if (last_phase) begin
-            read_run   <= run_next;
+            read_run   <= read_run + 6'd1;
             bx_run     <= bx_run + 6'd1;
-            run_offset <= {(read_next[11:10] == 2'b00) ? base_next - 6'd44 : base_next,
-                           base_next,
-                           read_next[11] ? base_next + 6'd44 : base_next};
+            run_offset  <= start_orbit ? offset_bc0 : offset_on;
+            read_target <= start_orbit ? target_bc0 : target_on;
         end
+
+    // A BC0 that moves the counter changes the offset, so the words already
+    // placed would be read in the wrong crossings. The buffers drop them on
+    // this pulse, in the first cycle of the next crossing, before its read.
+    always @(posedge clk)
+        counter_moved <= last_phase & start_orbit & ~orbit_end;
 
     // Timing state: valid from a BC0, cleared by resync until the next BC0
     always @(posedge clk) begin

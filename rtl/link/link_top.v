@@ -114,6 +114,8 @@ module link_top #(
     wire [5:0]  read_run;
     wire [5:0]  bx_run;
     wire [17:0] run_offset;
+    wire [17:0] read_target;
+    wire        counter_moved;
     wire [1:0]  phase_next;
     wire        fc_strobe;
     wire        fc_good;
@@ -194,6 +196,8 @@ module link_top #(
         .read_run      (read_run),
         .bx_run        (bx_run),
         .run_offset    (run_offset),
+        .read_target   (read_target),
+        .counter_moved (counter_moved),
         .fc_slot       (fc_slot),
         .bc0_errors    (bc0_errors)
     );
@@ -542,10 +546,12 @@ module link_top #(
                 .rst            (rst),
                 .counter_clear  (host_clear),
                 .offset_changed (offset_changed),
+                .counter_moved  (counter_moved),
                 .restart        (host_ok & host_restart[i]),
                 .phase          (buffer_phase),
                 .bx_run         (bx_run),
                 .run_offset     (run_offset),
+                .read_target    (read_target),
                 .in_strobe      (xb_strobe[i]),
                 .in_word        (xb_in_word[12*i +: 12]),
                 .in_nominal     (xb_in_nominal[8*i +: 8]),

@@ -12,10 +12,12 @@ module link_xbuf (
     input  wire        rst,
     input  wire        counter_clear,
     input  wire        offset_changed,
+    input  wire        counter_moved,
     input  wire        restart,
     input  wire [1:0]  phase,
     input  wire [5:0]  bx_run,
     input  wire [17:0] run_offset,
+    input  wire [17:0] read_target,
     input  wire        in_strobe,
     input  wire [11:0] in_word,
     input  wire [7:0]  in_nominal,
@@ -67,6 +69,17 @@ module link_xbuf (
 
     wire [5:0] in_index = in_nominal[5:0] + word_offset;
 
+    // The crossing read, as a word of N's orbit sees it: N equals it
+    // exactly when the word's index equals the slot read
+    reg  [5:0] word_target;
+
+    always @*
+        case (in_nominal[7:6])
+            2'b00:   word_target = read_target[5:0];
+            2'b11:   word_target = read_target[17:12];
+            default: word_target = read_target[11:6];
+        endcase
+
     always @(posedge clk)
         if (in_strobe)
             slots[in_index[3:0]] <= {in_index[5:4], in_word};
@@ -75,16 +88,17 @@ module link_xbuf (
     // whose tag could match. The service level moves only at the end of a
     // crossing, so it holds through the read. A buffer that loses a word then
     // still presents the words of one more crossing, which were all written
-    // after the last sixteen without a gap.
+    // after the last sixteen without a gap. A moved crossing counter ends
+    // the service in the first cycle of a crossing, before the read.
     always @(posedge clk) begin
-        if (rst | offset_changed | (quiet == 3'd7) & ~in_strobe)
+        if (rst | offset_changed | counter_moved | (quiet == 3'd7) & ~in_strobe)
             fresh <= 5'd0;
         else if (in_strobe & (fresh != 5'd16))
             fresh <= fresh + 5'd1;
     end
 
     always @(posedge clk)
-        if (rst)
+        if (rst | counter_moved)
             in_service <= 1'b0;
         else if (phase == 2'd2)
             in_service <= (fresh == 5'd16);
@@ -134,8 +148,8 @@ module link_xbuf (
 
     always @(posedge clk)
         if (phase == 2'd1) begin
-            ahead_write   <= in_strobe & (in_index[3:0] == slot[3:0]);
-            ahead_written <= open_ahead & (in_index[5:4] == slot[5:4]);
+            ahead_write   <= in_strobe & (in_nominal[3:0] == word_target[3:0]);
+            ahead_written <= open_ahead & (in_nominal[5:4] == word_target[5:4]);
             ahead_kept    <= open_ahead & (entry[13:12] == slot[5:4]);
         end
 

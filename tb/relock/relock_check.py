@@ -1276,8 +1276,7 @@ def budget(repository, lock_ms):
 
     presence = (windows + 1) * window * aon_us
     switch = (quiet + 1) * aon_us
-    # From SWITCH the reset rises in PLL_RESET's first cycle, then lasts reset + 1
-    pll_reset = (reset + 2) * aon_us
+    pll_reset = (reset + 1) * aon_us
     lock = lock_ms * 1000 + 2 * aon_us
     clocks = 3 * (step + 1) * aon_us
     start = presence + switch + pll_reset + lock + clocks
@@ -1295,7 +1294,7 @@ def budget(repository, lock_ms):
     rows = [
         ("presence, 26 windows of 1,024 oscillator cycles", presence),
         ("switch, at most 65 cycles", switch),
-        ("PLL_RESET from SWITCH, 27 cycles with 26 of edge clock reset", pll_reset),
+        ("edge clock reset, 26 cycles", pll_reset),
         (f"edge lock {lock_ms:g} ms plus synchronizer", lock),
         ("edge clock stop, divider reset, edge clock start", clocks),
         ("core reset released, ALIGN entered", start),
