@@ -195,6 +195,9 @@ Address        Name               Access  Content
 0x20..0x2F     ETH counters       R       32-bit saturating, listed in the Ethernet MAC document
 =============  =================  ======  ============================================================
 
+A new MAC_HIGH, MAC_LOW or IP_ADDRESS applies to every frame that starts after the write, the
+write's own response included.
+
 The response to a RELOAD write can be lost, because the device reconfigures. The host sees the
 reload as a new session number.
 

@@ -31,7 +31,9 @@ readout_top        core, Ethernet  the four units above connected together
 ~~~~~~~
 
 A row holds the fields of the following table, packed MSB first in the order given, 408 bits in
-all. The event record carries the row as 13 words, padded with a zero byte.
+all. The event record carries the row as 13 words. The 408 bits fill the 13 words MSB first, from
+bit 31 of the first word. The last byte of the thirteenth word is zero, and sector_over holds
+sector 3 in its highest bit.
 
 ======================  =====  ================================================================
 Field                   Bits   Content
@@ -118,8 +120,10 @@ counted and does not occur while L is constant.
 3.3 Refusals
 ~~~~~~~~~~~~
 
-An L1A is refused in the cases of the following table. Refusals since the previous record are
-carried in word 2 of the next record, saturating at 65,535, and the total is kept in L1A_REFUSED.
+An L1A is refused in the cases of the following table. Word 2 of a record counts the refusals
+since the previous L1A that the queue took, saturating at 65,535, and L1A_REFUSED keeps the total.
+Every L1A that the queue takes carries the count of the refusals before it, so when its window
+expires, or a flush drops it or discards its record, those refusals appear only in L1A_REFUSED.
 
 =============================================  =================================================
 Cause                                          Rule
@@ -171,7 +175,7 @@ Word     Content
 =======  =================================================================================
 0        [31:24] 8'hEB, [23:16] 8'h01, [15:0] 56
 1        event number, 0 for the first record after a core reset or a flush
-2        [31:16] L1As refused since the previous record, [11:0] A
+2        [31:16] L1As refused before this record's L1A (Section 3.3), [11:0] A
 3        [21:12] L, [11:0] first crossing of the window, A - L - 3 in orbit arithmetic
 4..55    rows of crossings A - L - 3 to A - L, 13 words each
 =======  =================================================================================

@@ -979,8 +979,11 @@ every crossing. The model meets the fake target and misses the efficiency target
 
 The latency runs from the first bit of an input word at the pins, at its nominal arrival crossing
 N, to the first bit at the pins of the output frame computed from crossing N. It is exactly 32
-crossings, which are 96 core cycles and 384 bit periods, plus only the fixed delays of the I/O
-cells. It is allocated as follows, in the order of the path.
+crossings, which are 96 core cycles and 384 bit periods, plus the fixed delays of the I/O cells and
+the phase of the input bits to the edge clock, less than one bit period. That phase stays the same
+through every reset and resync, and through every relock as far as the edge clock returns to its
+phase against the experiment clock (External Interface Timing Budgets, section 2.3). The latency
+is allocated as follows, in the order of the path.
 
 ==============================================  =========  ==========
 Stage                                           Crossings  Ends after
@@ -1385,8 +1388,10 @@ SWITCH     output lanes parked                                    when the lanes
 In the trigger board ALIGN waits for the fast-command receiver's timing_valid, which rises at the
 first BC0 once the receiver is aligned, and for links_ready, which the link receivers set while
 every segment link is in service or declared dead (Section 4.2). WAIT_BC0 waits for timing_valid as
-well, so it passes in one cycle after ALIGN. The skeleton waits for its fast-command frame pattern
-and holds links_ready high.
+well, so it passes in one cycle after ALIGN. The skeleton has no word alignment. It takes the
+fast-command link as aligned while bits [11:8] of the word at its one fixed word phase read 1011,
+and it holds links_ready high. Its LEDs, RGMII pins and output data are placeholders, and its
+forwarded clock stays high for 10 bit periods once after each core reset.
 
 The alignment deadline align_deadline is a level of the controller. It rises ALIGN_DEADLINE =
 100,000 cycles (4.0 ms) after the first entry into ALIGN since the last PLL_RESET and stays high

@@ -86,10 +86,12 @@ Mode  Name                             End of the capture
 
 The L1A flag of a crossing is the l1a pulse that the fast-command receiver gives in phase 0 of
 the crossing whose words are on xb_words at the time. The ring modes overwrite the oldest slot
-after slot 262,143, and SPY_STATUS[1] is set from the first wrap. After the end of a capture the
-newest crossing sits in slot SPY_NEXT_SLOT - 1 (modulo 262,144), and SPY_CROSSINGS gives how many
-of the slots before it belong to the capture. A crossing that was half written when the host
-stopped the run is completed, so every counted slot holds both of its words.
+after slot 262,143, and SPY_STATUS[1] is set from the first wrap. SPY_STATUS[1] is also set when
+a one-shot capture ends. After the end of a capture the newest crossing sits in slot
+SPY_NEXT_SLOT - 1 (modulo 262,144). SPY_CROSSINGS counts every crossing captured since the start.
+The smaller of it and 262,144 gives the number of slots before SPY_NEXT_SLOT that belong to the
+capture. A crossing that was half written when the host stopped the run is completed, so every
+counted slot holds both of its words.
 
 4 Registers
 -----------
