@@ -148,9 +148,10 @@ A receiver must take the forwarded clock as follows:
    rises at the first new boundary at least 16 UI after its last rising edge, which gives one
    period of 16 to 27 UI and no short pulse (specification, section 8.2), while board_valid is 0.
 5. The clock stops low while the edge clocks are stopped, from PLL_RESET to ECLK_ON of the
-   clock-loss controller, and before the planned switch back it is parked low from a crossing
-   boundary. The receiver must treat a crossing without forwarded-clock edges, and every period
-   outside rule 1, as an invalid frame, and it must not lose lock when the clock stops.
+   clock-loss controller. Before the planned switch back it and every lane are parked low from the
+   first word boundary at which the clock may rise, after a whole high half of 6 UI. The receiver
+   must treat a crossing without forwarded-clock edges, and every period outside rule 1, as an
+   invalid frame, and it must not lose lock when the clock stops.
 
 The first bit of the frame computed from crossing N leaves 384 UI (798.4 ns) after the first bit
 of crossing N's input words at the pins, plus the fixed delays of the I/O cells and the phase of the
@@ -186,8 +187,9 @@ The multipliers deliver 240.48 MHz LVDS on PCLKT6_1 and PCLKT2_1 with the proper
 specification, section 6.3 (lock within 2 ms, holdover within 100 ppm, free run, lock indication,
 reset, 50 ps peak-to-peak jitter, all assumed), and with the phase repeatability of section 2.3
 above. ext_clk_locked is taken through a two-flop synchronizer on the 25 MHz oscillator, so the
-controller acts within three oscillator cycles (120 ns) of a change. ext_clk_reset_n is low for at
-least 26 oscillator cycles (1.04 us) at every relock and at configuration.
+controller acts within three oscillator cycles (120 ns) of a change. ext_clk_reset_n is low for
+exactly 26 oscillator cycles (1.04 us) at every entry of the controller into PLL_RESET, and for at
+least that long at configuration.
 
 The 25 MHz oscillator on PCLKT0_0 feeds the SRAM and Ethernet PLLs and the always-on domain. For
 the gigabit port its frequency must stay within 100 ppm (IEEE 802.3), which this budget takes as
@@ -313,7 +315,7 @@ Port                Timing                                                    So
 reload_n            low for 1 ms onto PROGRAMN, far above the device's        design, assumed
                     minimum PROGRAMN pulse
 led_n[3:0]          levels of the always-on domain                            design
-ext_clk_reset_n     low at least 1.04 us, see section 4                       design
+ext_clk_reset_n     low for 1.04 us, longer at configuration, see section 4   design
 ext_clk_locked      asynchronous, see section 4                               design
 ==================  ========================================================  =====================
 

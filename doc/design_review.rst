@@ -320,7 +320,7 @@ failing cases that it still shows are given with it.
        loss (assumed, specification section 6.3). The controller goes from RUN to FALLBACK without
        stopping the edge clocks or resetting the core, so the lanes and the forwarded clock keep
        running with board_valid = 0. They stop only for the switch back, after being parked at a
-       crossing boundary, because the multiplier must be reset to lock onto the returned clock. No
+       word boundary, because the multiplier must be reset to lock onto the returned clock. No
        fix in the PLL build.
      - skel-tb, external run: over an 8.4 us loss the forwarded clock keeps 40.079 MHz with its
        longest period 24,951 ps, and neither the core reset nor the edge clock stop rises (planted

@@ -172,7 +172,10 @@ rq_src_port  out  UDP source port
 ----------
 
 The transmitter takes one frame at a time. When it is idle it picks an ARP or echo reply first,
-then a register response, then a readout datagram. A source offers a datagram by raising valid
+then a register response, then a readout datagram. It takes cfg_mac and cfg_ip once, when it picks
+the frame, and uses them for the IPv4 header checksum and every header byte of that frame, ARP
+replies included. A write of MAC_HIGH, MAC_LOW or IP_ADDRESS therefore applies to every frame that
+starts after the write and never to part of a frame. A source offers a datagram by raising valid
 with its first byte, length and destination, and it must keep valid high until its last byte has
 been taken. The transmitter takes the payload bytes without a gap, in the cycles where ready is
 high. The source ports are given in the following table, with ro_* in place of rs_* for the

@@ -181,9 +181,9 @@ following table gives.
 Control                    Cells                                  Asserted
 =========================  =====================================  ===============================
 edge_pll_reset             edge PLL RST (PLL build),              PLL_RESET, 26 oscillator cycles
-                           ext_clk_reset_n low (both builds)
+                           ext_clk_reset_n low (both builds)      at every entry
 select_local               reference select LUT                   moves in the third cycle of
-                                                                  PLL_RESET
+                                                                  edge_pll_reset
 eclk_stop                  both ECLKSYNCB STOP                    PLL_RESET until ECLK_ON starts
 divider_reset              both CLKDIVF RST                       PLL_RESET to the end of DIV_RESET
 gearbox resets             IDDRX2F RST of each side               the side's logic reset, one

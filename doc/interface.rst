@@ -51,7 +51,8 @@ section 8.1.
 In the external build, the default and production build, the edge clocks come from ext_clk_l_p
 and ext_clk_r_p at 240.48 MHz, and ext_clk_locked is the edge lock of both sides. In the PLL build
 these inputs are unused. In both builds ext_clk_reset_n is low exactly while the controller holds
-the edge PLLs in reset.
+the edge PLLs in reset, for 26 oscillator cycles (1.04 us) at every entry into PLL_RESET and from
+configuration to the end of the first one.
 
 2.2 Output Link
 ~~~~~~~~~~~~~~~
@@ -63,13 +64,14 @@ sends 111111000000 in every crossing, and its first 1 leaves with the MSB of eve
 
 A frame carries board_valid = 1 only while the clock-loss controller is in RUN and the fast-command
 receiver has timing_valid, that is, it is aligned and has seen a BC0 since the last core reset or
-resync. The level is taken when the frame leaves, and its candidates are sent only if the level
-was also set when the board sorter delivered them, 18 crossings earlier. After configuration the
-output link starts on the local reference with board_valid = 0. During every relock the edge
-clocks are stopped from PLL_RESET to ECLK_ON, and the lanes and the forwarded clock stop with them.
-Before the planned switch from the local reference to the experiment clock, every lane and the
-forwarded clock are parked low from a crossing boundary, so that stop leaves no short pulse. A
-receiver must treat every crossing without forwarded clock edges as an invalid frame.
+resync. The level is taken when the frame leaves, and its candidates are sent only if the level was
+also set when the board sorter delivered them, 18 crossings earlier. After configuration the output
+link starts on the local reference with board_valid = 0. During every relock the edge clocks are
+stopped from PLL_RESET to ECLK_ON, and the lanes and the forwarded clock stop with them. Before the
+planned switch from the local reference to the experiment clock, every lane and the forwarded clock
+are parked low from the first word boundary at which the forwarded clock may rise, after its last
+high half of six bit periods, so that stop leaves no short pulse. A receiver must treat every
+crossing without forwarded clock edges as an invalid frame.
 
 2.3 SRAM
 ~~~~~~~~
@@ -327,6 +329,10 @@ Word  Bits   Field
 3     11:0   D
 ====  =====  ================================================================
 
+The fields of word 1 are stored when the first alignment after a commissioning completes and are
+kept through every reset, relock and realignment until the next commissioning replaces them. They
+read zero before the first commissioning.
+
 The link summary, read as link 25, holds the states of all links in the fields of the following
 table. The link states and their rules are given in the specification (Link Alignment, section
 4.2). The counters saturate and are cleared by COUNTER_CLEAR or by a core reset.
@@ -498,7 +504,7 @@ sets (Pin and Bank Plan, section 6).
 Port                   Until configuration ends    While its domain is in reset or its clock is stopped
 =====================  ==========================  =================================================================
 out_lane_p, out_clk_p  not driven                  low during the core reset. Stopped from PLL_RESET to ECLK_ON and
-                                                   parked low from a crossing boundary in SWITCH
+                                                   parked low from a word boundary in SWITCH
 sram_ce_n              not driven                  high from the cycle after the SRAM reset starts, so no access
 sram_clk[1:0]          not driven                  running while the SRAM PLL is locked
 sram_adv_ld            not driven                  low at all times

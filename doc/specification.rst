@@ -76,8 +76,8 @@ A word of sender crossing S has the nominal arrival crossing N = (S + D) mod 3,5
 offset D is a 12-bit build parameter with the default 16. The host can overwrite it, and it
 survives every reset, resync and clock loss. Each receiver reports its measured arrival offset,
 which is the board crossing at arrival minus S, modulo 3,564, so that D can be set at commissioning
-and drift is seen. The crossing buffer of each link is written at N and read by the board crossing
-counter. A word may arrive later than N by up to the arrival window of Section 4.3 without changing
+and drift is seen. The crossing buffer of each link is written at N and read in board crossing
+N + 3. A word may arrive later than N by up to the arrival window of Section 4.3 without changing
 the output.
 
 The crossing quantities are summarized in the following table.
@@ -436,11 +436,12 @@ reset, and so every relock after a clock loss, restarts all lanes of its domain 
 The fast-command receiver keeps the sequencer that tests one rotation at a time (link_align). A
 fast-command word is good when its bits [11:8] are 1011 and its check bits are right, and a test
 passes when all DWELL words are good. The tap search runs only at commissioning, which is the first
-alignment after configuration or an alignment requested by the host. The confirmed tap is stored in
-registers that no reset touches, and every later alignment moves to the stored tap and searches only
-the rotation. The DELAYF range of 128 taps of about 25 ps (3.2 ns) exceeds one bit period (2.08 ns),
-so a new search could settle one bit away and move the output frame by one bit. Four bad words within
-256 unlock the receiver.
+alignment after configuration or an alignment requested by the host. The confirmed tap is stored,
+together with the first tap and the width of the eye that its sweep found, in registers that no
+reset touches, and every later alignment moves to the stored tap and searches only the rotation. The
+DELAYF range of 128 taps of about 25 ps (3.2 ns) exceeds one bit period (2.08 ns), so a new search
+could settle one bit away and move the output frame by one bit. Four bad words within 256 unlock the
+receiver.
 
 The cycles of each alignment step at the production parameters are given in the following table,
 counted from the RTL. A cycle is one core or right word clock cycle of 8.317 ns. Test starts are a
@@ -540,16 +541,29 @@ including late links.
 4.3 Crossing Buffer and Arrival Window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every word of a locked lane is written into its link's crossing buffer with N. The buffer has
-sixteen slots indexed by N mod 16, each holding the word and N bits 5 and 4 as a tag. During
-crossing B the slot of N = B - 3 is read, and the word is registered at the next phase 0, so the
-words of N are presented during crossing N + 4. A slot whose tag differs from N bits 5 and 4 reads
-as zero and counts as a missed slot. A buffer is in service after sixteen consecutive words without
-a gap of more than six core cycles, and a gap, a core reset or a new D takes it out of service. The
-service level changes only at the end of a crossing, so it holds through every read.
-Because N is counted from S and never from the arrival time, the presented words do not depend on
-the link's phase, its tap or the FIFO latency, as long as each word arrives inside the arrival
-window.
+Every word of a locked lane is written into its link's crossing buffer with N bits 11, 10 and
+5 to 0, which the lane and, on the right side, the FIFO carry with the word. The buffer has sixteen
+slots, indexed on write and read by a six-bit running crossing count that goes on through the orbit
+wrap and that neither BC0 nor a reset restarts. Each slot holds the word and bits 5 and 4 of its
+running count as a tag. During crossing B the slot of the running count of crossing B - 3 is read,
+and the word is registered at the next phase 0, so the words of N are presented during crossing
+N + 4. A slot whose tag differs from that of the crossing read reads as zero and counts as a missed
+slot.
+
+A word is written at its running index, which is N bits 5 to 0 plus the difference between the
+running count and the crossing read, taken for N's orbit. That difference grows by 44 (3,564 mod 64)
+at every orbit wrap, so a word of the next orbit (N below 1,024 while the crossing read is 2,048 or
+above) takes the difference plus 44, and a word of the previous orbit (N of 3,072 or above while the
+crossing read is below 1,024) the difference minus 44. The slot of a word is therefore overwritten
+only by the word 16 crossings later, across the orbit wrap as well. A BC0 that moves the board
+crossing counter changes the difference, so the words already written for the following crossings
+miss their slots.
+
+A buffer is in service after sixteen consecutive words without a gap of more than six core cycles,
+and a gap, a core reset or a new D takes it out of service. The service level changes only at the
+end of a crossing, so it holds through every read. Because N is counted from S and never from the
+arrival time, the presented words do not depend on the link's phase, its tap or the FIFO latency, as
+long as each word arrives inside the arrival window.
 
 The words leave the link receivers at the fixed interface of the following table. All five outputs
 change only at phase 0 and hold for the three cycles of a crossing.
@@ -598,8 +612,9 @@ D should be set to the largest measured arrival offset of the 24 links. Every li
 its nominal crossing or earlier, and t stays below 12 bit periods, inside the window of both sides,
 as long as the arrival offsets of all links lie within 12 crossings of each other.
 
-The crossing buffer stamps every word with bx bits 5 to 0 and the phase at its write, its bit
-offset and N bits 5 to 0. The measured arrival offset is A = D + (bx - N) - c modulo 3,564, where c
+The crossing buffer stamps every word with the running count of bx and the phase at its write,
+its bit offset and its running index. The measured arrival offset is A = D + (bx - N) - c modulo
+3,564, with bx - N taken from the two running counts, so it holds across the orbit wrap. Here c
 (0 to 3) converts the write time into the crossing of the first bit, together with the bit position
 p (0 to 11) of the first bit in that crossing. On the right side c assumes a FIFO transfer of three
 core cycles, so A and p can be off by up to four bit periods there. A link arriving at its nominal
@@ -1110,7 +1125,7 @@ Free run            after a reset without reference, output near 240.48 MHz     
 Lock indication     low whenever the output is not usable, so the controller    RUN and FALLBACK, Section 8.2
                     can relock on it
 Reset               output stopped low and ext_clk_locked low while             PLL_RESET, Section 8.2
-                    ext_clk_reset_n is low (at least 1.04 us)
+                    ext_clk_reset_n is low (26 oscillator cycles, 1.04 us)
 Output jitter       at most 50 ps peak to peak (assumed), 2.4 percent of the    link capture, Section 4.1
                     2,079 ps bit period
 ==================  ==========================================================  ===============================
@@ -1361,9 +1376,9 @@ that waits for STEP leaves after 9 cycles.
 State      Action                                                 Leaves
 =========  =====================================================  ======================================================
 START      none                                                   after 1 cycle, to PLL_RESET
-PLL_RESET  edge PLL reset, edge clocks stopped, dividers and      after 26 cycles (1.04 us), to PLL_LOCK
-           core in reset. The reference select moves in the
-           third cycle.
+PLL_RESET  edge PLL reset, edge clocks stopped, dividers and      when the edge PLL reset has been high for 26 cycles
+           core in reset. The reference select moves in the       (1.04 us), to PLL_LOCK
+           third cycle of the edge PLL reset.
 PLL_LOCK   PLL reset released                                     on synchronized lock after at least 9 cycles, to
                                                                   ECLK_OFF. After 500,000 cycles (20 ms), to PLL_RESET.
                                                                   On a missing clock, see below
@@ -1451,12 +1466,21 @@ reference, so the output link runs with board_valid = 0 until the experiment clo
 the board reaches RUN. The controller counts every entry into RUN, every counted loss and every
 entry into RUN with align_deadline high in 8-bit counters (CLOCK_COUNTS).
 
-The reference select moves only in PLL_RESET, two cycles after the edge PLL reset is asserted, so
-an edge PLL never runs while its reference switches. Before the planned switch back, SWITCH asks
-the core to park every output lane and the forwarded clock low from the next crossing boundary and
-waits for the synchronized acknowledge, so the stop leaves no short pulse on the forwarded clock.
-The core reset, released at the end of ECLK_ON, releases the lanes, and ECLK_ON withdraws the
-request.
+The edge PLL reset, and with it ext_clk_reset_n, is high for exactly 26 cycles (1.04 us) at every
+entry into PLL_RESET, because the state counts them from the first cycle in which the reset is high.
+A loss in RUN in the PLL build and a lost edge lock in RUN or FALLBACK raise the reset with the
+entry, every other entry raises it in the first cycle of the state, which then lasts 27 cycles, and
+at configuration it is high from the start. The reference select moves only in PLL_RESET, two cycles
+after the edge PLL reset is asserted, so an edge PLL never runs while its reference switches.
+
+Before the planned switch back, SWITCH sends a park request, synchronized to the core clock, to the
+output framer. The framer parks every lane and the forwarded clock low from the first output word
+boundary at which the forwarded clock may rise, so the last high half of six bit periods and the
+last word both leave whole, and it parks slot by slot inside the ODDRX2F group. Its parked level is
+the acknowledge that SWITCH waits for, synchronized, so the stop leaves no short pulse on the
+forwarded clock. Only a core reset ends the park. The core reset of PLL_RESET, released at the end
+of ECLK_ON, releases the lanes, and ECLK_ON withdraws the request. The skeleton parks its lanes at
+its crossing boundary, which is its word boundary.
 
 While the edge clocks are stopped, from PLL_RESET to ECLK_ON, the output lanes and the forwarded
 clock stop as well. In the external build this happens only at configuration, on the planned switch
@@ -1482,7 +1506,7 @@ Step                              Source                         PLL build      
 Presence                          25 good windows plus one       1,064.96 us     1,064.96 us
                                   partial window
 Switch                            SWITCH, at most 65 cycles      2.60 us         2.60 us
-Edge PLL reset                    PLL_RESET, 26 cycles           1.04 us         1.04 us
+Edge PLL reset                    PLL_RESET, 27 cycles           1.08 us         1.08 us
 Edge lock                         lock time plus synchronizer    15,000.08 us    2,000.08 us
 Edge clock stop, divider reset,   27 cycles                      1.08 us         1.08 us
 edge clock start
@@ -1510,7 +1534,7 @@ before any alignment. It stays a known issue. The external build uses an assumed
 for the external multiplier, to be confirmed with the chosen part. It enters RUN 4.70 ms after the
 return when every link aligns within the bound, and 7.07 ms after it when a link is still missing
 at the deadline. The deadline path sets the longest multiplier lock the production build
-tolerates: 10 ms less 5,070.01 us for the other steps, so L may reach 4.92 ms. A sender that returns
+tolerates: 10 ms less 5,070.05 us for the other steps, so L may reach 4.92 ms. A sender that returns
 later than about 2 ms before the deadline is declared dead at the deadline and rejoins when its
 lane has aligned. The ALIGN timeout lies 1 ms after the deadline, so a fast-command link that is
 still missing at the deadline holds the board in ALIGN up to 8.07 ms at L = 2 ms, and one that is
@@ -1526,7 +1550,7 @@ table's, in both cases with one multiplier lock after the last return.
 
 If the clock returns while the controller is still locking on the local reference, after
 configuration or a lost edge lock, the presence wait is hidden, but the rest of that lock adds up
-to one more lock time. ALIGN is then entered 2 L + 6.00 us after the return, 30.01 ms in the PLL
+to one more lock time. ALIGN is then entered 2 L + 6.04 us after the return, 30.01 ms in the PLL
 build and 4.01 ms in the external build, and RUN at the deadline follows at 8.01 ms in the external
 build. For this start the limit holds up to L = 2.99 ms. The production build therefore meets the
 limit with a multiplier that locks within 2.99 ms, and within 4.92 ms when the clock never returns
