@@ -17,3 +17,4 @@ board-models:
 	$(BOARDMODELS_PY) tb/board/readout_check.py selftest --cases tests/cases/board
 	$(BOARDMODELS_PY) tb/board/spy_check.py selftest --cases tests/cases/board
 	$(BOARDMODELS_PY) tb/board/flash_check.py selftest --cases tests/cases/board
+	$(BOARDMODELS_PY) tb/board/early_check.py selftest

@@ -41,19 +41,32 @@ def requests():
 # ============================================================================
 # Checks
 # ============================================================================
+def early_setting(parameters):
+    """Mask of the links sent whole crossings early and their number of
+    crossings, from the testbench's P early_links line."""
+    mask, crossings = parameters.get("early_links", ["0", "0"])
+    return int(mask, 16), int(crossings)
+
+
 def ramp(shift, absolute, drift_span):
     position = (absolute + shift) % drift_span
     return (position if position < drift_span // 2 else drift_span - position) / (drift_span // 2)
 
 
-def lateness_ps(link, absolute, lane_step_ps, late_crossings, drift_ps, drift_span, crossing_ps, fc_drift_ps,
-                fc_shift):
+def lateness_ps(link, absolute, lane_step_ps, whole_early, drift_ps, drift_span, crossing_ps, fc_drift_ps, fc_shift,
+                early_links=0, early_crossings=0):
     """Time by which the testbench sends link's word after the fast-command
-    word of its nominal crossing, as tb_board's early_centi with a negative
-    whole_early and fc_early_centi."""
-    phase = (5 * link) % 12 * lane_step_ps + (crossing_ps if late_crossings and link % 2 else 0)
-    return phase + drift_ps - drift_ps * ramp(125 * link, absolute, drift_span) \
-        + fc_drift_ps * ramp(fc_shift, absolute, drift_span)
+    word of its nominal crossing, as tb_board's early_centi and
+    fc_early_centi."""
+    phase = (5 * link) % 12 * lane_step_ps
+    if early_links >> link & 1:
+        early = early_crossings * crossing_ps - phase - drift_ps
+    else:
+        early = phase + (crossing_ps if whole_early and link % 2 else 0)
+        if whole_early < 0:
+            early = -early - drift_ps
+    early += drift_ps * ramp(125 * link, absolute, drift_span)
+    return -early + fc_drift_ps * ramp(fc_shift, absolute, drift_span)
 
 
 def check_arrival(lines, parameters, checks):
@@ -72,6 +85,7 @@ def check_arrival(lines, parameters, checks):
     lane_step_ps, whole_early = (int(value) for value in parameters["lane_step_ps"])
     drift_ps, drift_span = (int(value) for value in parameters["drift_ps"])
     fc_drift_ps, fc_shift = (int(value) for value in parameters.get("fc_drift_ps", ["0", "0"]))
+    early_links, early_crossings = early_setting(parameters)
     offset = found["arrival_offset"][2][0] & 0xFFF
     fc_tap = found["arrival_timing"][2][0] >> 8 & 0x7F
 
@@ -80,14 +94,14 @@ def check_arrival(lines, parameters, checks):
         time_ps, _, words = found[f"arrival_{link}"]
         tap = words[0] >> 8 & 0x7F
         measured = BITS_PER_CROSSING * (words[3] & 0xFFF) + (words[3] >> 12 & 0xF)
-        late = lateness_ps(link, int((time_ps - start_ps) // crossing_ps), lane_step_ps, whole_early < 0,
-                           drift_ps, drift_span, crossing_ps, fc_drift_ps, fc_shift)
+        late = lateness_ps(link, int((time_ps - start_ps) // crossing_ps), lane_step_ps, whole_early,
+                           drift_ps, drift_span, crossing_ps, fc_drift_ps, fc_shift, early_links, early_crossings)
         expected = BITS_PER_CROSSING * offset + int((late + TAP_PS * (tap - fc_tap) + bit_ps / 2) // bit_ps)
         side = "left" if link < 12 else "right"
         seen.setdefault(words[3] & 0xFFF, []).append(link)
         if not words[3] >> 31 or abs(measured - expected) > TOLERANCE_BITS[side]:
             wrong.append(f"link {link} A {words[3] & 0xFFF} p {words[3] >> 12 & 0xF}, expected {expected} bits")
-    checks.check(offset == 16 and whole_early < 0 and not wrong,
+    checks.check(offset == 16 and not wrong,
                  "measured arrival offsets equal the links' lateness against D = 16",
                  f"D {offset}, " + "; ".join(f"A = {value} on {len(links)} links" for value, links in sorted(seen.items()))
                  + (", " + ", ".join(wrong[:4]) if wrong else ""))

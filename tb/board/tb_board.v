@@ -424,10 +424,14 @@ module tb_board;
     // within a bit; otherwise the phases step by lane_step_ps across the
     // crossing. A negative whole_early turns the phase and the whole crossing
     // into lateness, with the drift's peak added so that no word leaves
-    // early, and the links arrive at N and N + 1. The fast-command link is
-    // the reference.
-    integer lane_step_ps = 2080;
-    integer whole_early  = 0;
+    // early, and the links arrive at N and N + 1. The links of the mask
+    // early_links leave early_crossings crossings early, less their phase
+    // and the drift's peak, so their words start in crossing
+    // N - early_crossings. The fast-command link is the reference.
+    integer         lane_step_ps    = 2080;
+    integer         whole_early     = 0;
+    reg [LINKS-1:0] early_links     = {LINKS{1'b0}};
+    integer         early_crossings = 0;
 
     function [63:0] early_centi;
         input integer link;
@@ -437,10 +441,14 @@ module tb_board;
         integer       ramp;
         begin
             base     = ((link * 5) % 12) * lane_step_ps * 100;
-            if (whole_early != 0 && link % 2 == 1)
-                base = base + crossing_centi;
-            if (whole_early < 0)
-                base = -base - drift_ps * 100;
+            if (early_links[link])
+                base = early_crossings * crossing_centi - base - drift_ps * 100;
+            else begin
+                if (whole_early != 0 && link % 2 == 1)
+                    base = base + crossing_centi;
+                if (whole_early < 0)
+                    base = -base - drift_ps * 100;
+            end
             position = (absolute + 125 * link) % drift_span;
             ramp     = position < drift_span / 2 ? position : drift_span - position;
             early_centi = base + (drift_ps * 100 * ramp) / (drift_span / 2);
@@ -456,8 +464,9 @@ module tb_board;
                 reg [11:0] word;
                 integer    absolute;
                 integer    slot;
+                // An early link starts where its first bit time is positive
                 #(10);
-                bit_index = 64'd12;
+                bit_index = 64'd12 * (early_links[index] ? early_crossings + 1 : 1);
                 forever begin
                     absolute = bit_index / 12;
                     slot     = bit_index % 12;
@@ -887,6 +896,8 @@ module tb_board;
         void'($value$plusargs("fc_drift_shift=%d", fc_drift_shift));
         void'($value$plusargs("lane_step_ps=%d", lane_step_ps));
         void'($value$plusargs("whole_early=%d", whole_early));
+        void'($value$plusargs("early_links=%h", early_links));
+        void'($value$plusargs("early_crossings=%d", early_crossings));
         void'($value$plusargs("loss_at=%d", loss_at));
         void'($value$plusargs("loss_crossings=%d", loss_crossings));
         void'($value$plusargs("period=%d", period));
@@ -960,6 +971,7 @@ module tb_board;
         $fdisplay(log, "P drift_ps %0d %0d", drift_ps, drift_span);
         $fdisplay(log, "P fc_drift_ps %0d %0d", fc_drift_ps, fc_drift_shift);
         $fdisplay(log, "P lane_step_ps %0d %0d", lane_step_ps, whole_early);
+        $fdisplay(log, "P early_links %06h %0d", early_links, early_crossings);
         $fdisplay(log, "P exp_ppm %0d", exp_ppm);
         $fdisplay(log, "P rgmii_ppm %0d", host.ppm);
         $fdisplay(log, "P faults %0d", fault_count);
