@@ -78,7 +78,7 @@ def check_status(found, early, crossings, wrap_ps, checks):
     missing = [label for label in labels if label not in found or found[label][1] != 0]
     if missing:
         checks.check(False, "early links: in service, not late and not dead after the orbit wrap, "
-                            "A = D - early crossings", "missing " + " ".join(missing))
+                            "no missed slot, A = D - early crossings", "missing " + " ".join(missing))
         return checks
 
     offset = found["arrival_offset"][2][0] & 0xFFF
@@ -95,12 +95,14 @@ def check_status(found, early, crossings, wrap_ps, checks):
             wrong.append(f"link {link} read before the wrap")
         if words[0] & (LOCKED | IN_SERVICE) != LOCKED | IN_SERVICE or words[0] & (LATE | DEAD_OR_LATE):
             wrong.append(f"link {link} state")
+        if words[1] & 0xFF:
+            wrong.append(f"link {link} missed slots")
         if not words[3] >> 31 or nearest != offset - crossings:
             wrong.append(f"link {link} A")
     if summary[0] & mask or summary[3] & mask != mask:
         wrong.append(f"summary dead {summary[0]:06x} in service {summary[3]:06x}")
     checks.check(not wrong, "early links: in service, not late and not dead after the orbit wrap, "
-                            "A = D - early crossings",
+                            "no missed slot, A = D - early crossings",
                  f"D {offset}, {crossings} crossings early, wrap at {wrap_ps / 1e6:.3f} us; " + "; ".join(seen)
                  + (", wrong: " + ", ".join(wrong) if wrong else ""))
     return checks
@@ -153,6 +155,8 @@ def negatives(case):
     return [
         ("link 13 late and dead or late in its status word", "early_late",
          {"host_edit": edit_status(13, 0, lambda value: value | LATE | DEAD_OR_LATE)}, status),
+        ("one missed slot counted on link 7", "early_missed",
+         {"host_edit": edit_status(7, 1, lambda value: value + 1)}, status),
         ("link 7 measured at its nominal crossing, A = 16", "early_nominal",
          {"host_edit": edit_status(7, 3, lambda value: value & ~0xFFF | 16)}, status),
         ("link 13 reported dead in the link summary", "early_summary",
