@@ -26,6 +26,7 @@ import arrival_check                                            # noqa: E402
 import flash_check                                              # noqa: E402
 import clockloss_check                                          # noqa: E402
 import readout_check                                            # noqa: E402
+import reset_pulse_check                                        # noqa: E402
 import retry_check                                              # noqa: E402
 import spy_check                                                # noqa: E402
 from flash_check import dump_ranges                             # noqa: E402
@@ -917,6 +918,7 @@ def check_run(case, run, expected_dir, checks):
     if case.host:
         check_host(case, run, expected_dir, checks, crossing_time)
     check_models(run, checks)
+    reset_pulse_check.check_pulses(run, checks)
     if case.loss:
         log = EthLog(run.path, case.host_log)
         clockloss_check.check_clockloss(case, run, log, checks, crossing_time, frame_fields)
@@ -1339,7 +1341,7 @@ def negative_cases(case, run_log, stimulus, directory):
         ("frames after the resync or the clock's return one bit period later (two bit periods, all frames, "
          "without either)",
          later, later_target),
-    ]:
+    ] + reset_pulse_check.negatives():
         result = edited(edit)
         caught = [failed for failed in result.failed() if target in failed]
         placed = planted_valid or edit not in (bad_clock, bad_frame)
