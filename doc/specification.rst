@@ -555,12 +555,12 @@ running count and the crossing read, taken for N's orbit. That difference grows 
 at every orbit wrap, so a word of the next orbit (N below 1,024 while the crossing read is 2,048 or
 above) takes the difference plus 44, and a word of the previous orbit (N of 3,072 or above while the
 crossing read is below 1,024) the difference minus 44. The slot of a word is therefore overwritten
-only by the word 16 crossings later, across the orbit wrap as well. A BC0 that moves the board
-crossing counter changes the difference, so the words already written for the following crossings
-miss their slots.
+only by the word 16 crossings later, across the orbit wrap as well.
 
 A buffer is in service after sixteen consecutive words without a gap of more than six core cycles,
-and a gap, a core reset or a new D takes it out of service. The service level changes only at the
+and a gap, a core reset, a new D or a BC0 that moves the board crossing counter takes it out of
+service. A moved counter changes the difference, so every buffer drops the words it holds in the
+first cycle of the next crossing, before its read, and is back in service sixteen words later. The service level changes only at the
 end of a crossing, so it holds through every read. Because N is counted from S and never from the
 arrival time, the presented words do not depend on the link's phase, its tap or the FIFO latency, as
 long as each word arrives inside the arrival window.
@@ -1376,9 +1376,9 @@ that waits for STEP leaves after 9 cycles.
 State      Action                                                 Leaves
 =========  =====================================================  ======================================================
 START      none                                                   after 1 cycle, to PLL_RESET
-PLL_RESET  edge PLL reset, edge clocks stopped, dividers and      when the edge PLL reset has been high for 26 cycles
-           core in reset. The reference select moves in the       (1.04 us), to PLL_LOCK
-           third cycle of the edge PLL reset.
+PLL_RESET  edge PLL reset, edge clocks stopped, dividers and      after 26 cycles (1.04 us), to PLL_LOCK
+           core in reset. The reference select moves in the
+           third cycle.
 PLL_LOCK   PLL reset released                                     on synchronized lock after at least 9 cycles, to
                                                                   ECLK_OFF. After 500,000 cycles (20 ms), to PLL_RESET.
                                                                   On a missing clock, see below
@@ -1466,12 +1466,10 @@ reference, so the output link runs with board_valid = 0 until the experiment clo
 the board reaches RUN. The controller counts every entry into RUN, every counted loss and every
 entry into RUN with align_deadline high in 8-bit counters (CLOCK_COUNTS).
 
-The edge PLL reset, and with it ext_clk_reset_n, is high for exactly 26 cycles (1.04 us) at every
-entry into PLL_RESET, because the state counts them from the first cycle in which the reset is high.
-A loss in RUN in the PLL build and a lost edge lock in RUN or FALLBACK raise the reset with the
-entry, every other entry raises it in the first cycle of the state, which then lasts 27 cycles, and
-at configuration it is high from the start. The reference select moves only in PLL_RESET, two cycles
-after the edge PLL reset is asserted, so an edge PLL never runs while its reference switches.
+Every entry into PLL_RESET raises the edge PLL reset with the state, so the reset, and with it
+ext_clk_reset_n, is asserted exactly while the controller is in PLL_RESET, for 26 cycles (1.04 us),
+and at configuration from the start. The reference select moves only in PLL_RESET, two cycles after
+the edge PLL reset is asserted, so an edge PLL never runs while its reference switches.
 
 Before the planned switch back, SWITCH sends a park request, synchronized to the core clock, to the
 output framer. The framer parks every lane and the forwarded clock low from the first output word
@@ -1506,7 +1504,7 @@ Step                              Source                         PLL build      
 Presence                          25 good windows plus one       1,064.96 us     1,064.96 us
                                   partial window
 Switch                            SWITCH, at most 65 cycles      2.60 us         2.60 us
-Edge PLL reset                    PLL_RESET, 27 cycles           1.08 us         1.08 us
+Edge PLL reset                    PLL_RESET, 26 cycles           1.04 us         1.04 us
 Edge lock                         lock time plus synchronizer    15,000.08 us    2,000.08 us
 Edge clock stop, divider reset,   27 cycles                      1.08 us         1.08 us
 edge clock start
@@ -1534,7 +1532,7 @@ before any alignment. It stays a known issue. The external build uses an assumed
 for the external multiplier, to be confirmed with the chosen part. It enters RUN 4.70 ms after the
 return when every link aligns within the bound, and 7.07 ms after it when a link is still missing
 at the deadline. The deadline path sets the longest multiplier lock the production build
-tolerates: 10 ms less 5,070.05 us for the other steps, so L may reach 4.92 ms. A sender that returns
+tolerates: 10 ms less 5,070.01 us for the other steps, so L may reach 4.92 ms. A sender that returns
 later than about 2 ms before the deadline is declared dead at the deadline and rejoins when its
 lane has aligned. The ALIGN timeout lies 1 ms after the deadline, so a fast-command link that is
 still missing at the deadline holds the board in ALIGN up to 8.07 ms at L = 2 ms, and one that is
@@ -1550,7 +1548,7 @@ table's, in both cases with one multiplier lock after the last return.
 
 If the clock returns while the controller is still locking on the local reference, after
 configuration or a lost edge lock, the presence wait is hidden, but the rest of that lock adds up
-to one more lock time. ALIGN is then entered 2 L + 6.04 us after the return, 30.01 ms in the PLL
+to one more lock time. ALIGN is then entered 2 L + 6.00 us after the return, 30.01 ms in the PLL
 build and 4.01 ms in the external build, and RUN at the deadline follows at 8.01 ms in the external
 build. For this start the limit holds up to L = 2.99 ms. The production build therefore meets the
 limit with a multiplier that locks within 2.99 ms, and within 4.92 ms when the clock never returns
