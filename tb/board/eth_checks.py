@@ -10,6 +10,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 import ethernet as eth                                          # noqa: E402
+from address_check import AddressTimeline                       # noqa: E402
 from board_reference import COUNTERS, REFUSED_BY_UNIT, BoardReference, region  # noqa: E402
 from proto.board import BridgeState, Control                    # noqa: E402
 from proto.datagram import Opcode, Status, decode_request, decode_response  # noqa: E402
@@ -204,6 +205,19 @@ def compare_register(got, want, masks, ranges=None, choices=None):
     return problems
 
 
+def in_force(addresses, got, want):
+    """Expected fields with the board's own addresses taken from the frame
+    where they were in force at its start, as a frame that starts while an
+    address write is in flight may carry either value (address_check
+    decides them in full)."""
+    macs, ips = addresses.allowed(got.start)
+    want = dict(want)
+    for name, allowed in (("source", macs), ("sender_mac", macs), ("source_ip", ips), ("sender_ip", ips)):
+        if name in want and got.fields.get(name) in allowed:
+            want[name] = got.fields[name]
+    return want
+
+
 def compare_fields(got, want, names):
     return [f"{name} {got.get(name)!r}, expected {want.get(name)!r}" for name in names
             if got.get(name) != want.get(name)]
@@ -245,6 +259,7 @@ def check_ethernet(log, checks, ncurv=32, truncation=None, label="ethernet", exp
     # Expected answers, in the order the host frames reached the board
     reference = BoardReference(ncurv)
     reference.engine.registers.fixed.update(expectations or {})
+    addresses = AddressTimeline(log)
     resets = {domain: log.intervals(domain) for domain in ("core", "sram", "eth", "rx", "right")}
     closed = log.closed()
     busy_bridge = log.bridge_states((BRIDGE_BLOCKED, BRIDGE_FLUSH))
@@ -442,7 +457,7 @@ def check_ethernet(log, checks, ncurv=32, truncation=None, label="ethernet", exp
                 continue
             eth_frame = eth.Frame(b"", body=reply)
             eth.decode(eth_frame)
-            bad = compare_fields(got.fields, eth_frame.fields,
+            bad = compare_fields(got.fields, in_force(addresses, got, eth_frame.fields),
                                  ("destination", "source", "ethertype", "operation", "sender_mac", "sender_ip",
                                   "target_mac", "target_ip", "arp_format"))
             problems += [f"ARP reply at {got.start / 1e6:.3f} us: {b}" for b in bad]
@@ -454,7 +469,7 @@ def check_ethernet(log, checks, ncurv=32, truncation=None, label="ethernet", exp
                 continue
             eth_frame = eth.Frame(b"", body=reply)
             eth.decode(eth_frame)
-            bad = compare_fields(got.fields, eth_frame.fields,
+            bad = compare_fields(got.fields, in_force(addresses, got, eth_frame.fields),
                                  ("destination", "source", "ethertype", "source_ip", "destination_ip", "icmp_type",
                                   "icmp_code", "identifier", "sequence", "echo_data", "ip_checksum_ok",
                                   "icmp_checksum_ok"))
@@ -505,10 +520,10 @@ def check_ethernet(log, checks, ncurv=32, truncation=None, label="ethernet", exp
                         registers.tables[response.address + position] = got_data[position] & 0x3FFFF
                         registers.uncertain.pop(response.address + position, None)
             fields = got.fields
-            bad = compare_fields(fields, {"destination": frame.fields["source"], "source": reference.mac,
-                                          "source_ip": reference.ip, "destination_ip": frame.fields["source_ip"],
-                                          "destination_port": frame.fields["source_port"], "udp_checksum": 0,
-                                          "ip_checksum_ok": True},
+            want = {"destination": frame.fields["source"], "source": reference.mac, "source_ip": reference.ip,
+                    "destination_ip": frame.fields["source_ip"], "destination_port": frame.fields["source_port"],
+                    "udp_checksum": 0, "ip_checksum_ok": True}
+            bad = compare_fields(fields, in_force(addresses, got, want),
                                  ("destination", "source", "source_ip", "destination_ip", "destination_port",
                                   "udp_checksum", "ip_checksum_ok"))
             bad += compare_register(decode_response(fields["payload"]), response, masks, ranges, choices)

@@ -879,6 +879,40 @@ class Script:
             slot = (first + block * slots) % SPY_SLOTS
             self.unit_operation(f"{label}_{block}", Opcode.READ, base + slot * words_per_slot, slots * words_per_slot)
 
+    def unit_address(self, label):
+        """Address writes of address_check.plan(), each sent to the address
+        in force once every earlier request has settled, with a read ahead
+        of it and an ARP request ahead of it or behind it, back to back.
+        The host takes the new address from the write's answer."""
+        import address_check
+        host = self.host
+
+        def arp_request():
+            host.send_frame(eth.ethernet(eth.BROADCAST, eth.HOST_MAC, eth.ETHERTYPE_ARP,
+                                         eth.arp(1, eth.HOST_MAC, eth.HOST_IP, bytes(6), host.board_ip)),
+                            f"{label}_arp")
+
+        for index, step in enumerate(address_check.plan()):
+            if host.pins.ended:
+                return
+            host.sync(REPLY_WAIT_PS)
+            host.run(host.pins.now + round(step.gap_us * US))
+            answers = len(host.arp_answers)
+            lead = host.submit(Opcode.READ, *step.lead, label=f"{label}_read") if step.lead else None
+            if step.arp == "ahead":
+                arp_request()
+            write = host.submit(Opcode.WRITE, step.register, 1, (step.value,), label=f"{label}_write")
+            if step.arp == "behind":
+                arp_request()
+            host.run(host.pins.now + REPLY_WAIT_PS,
+                     lambda: all(op.outcome not in ("queued", "sent") for op in (lead, write) if op)
+                     and (not step.arp or len(host.arp_answers) > answers))
+            if write.outcome == "done" and write.status == Status.OK:
+                mac, ip = address_check.applied(step.register, step.value, int.from_bytes(host.board_mac, "big"),
+                                                int.from_bytes(host.board_ip, "big"))
+                host.board_mac, host.board_ip = mac.to_bytes(6, "big"), ip.to_bytes(4, "big")
+            self.response_line(f"{label}_{index}", write.response if write.outcome == "done" else None)
+
     def unit_wait(self, label, micro):
         self.host.run(self.host.pins.now + micro * US)
 

@@ -65,9 +65,11 @@ REPOSITORY = Path(__file__).resolve().parents[2]
 #   ("wait", label, microseconds)
 #   ("retry", label)            the last request again, same session and sequence
 #   ("mark", label)             an M line with the time
+#   ("address", label)          the address writes of address_check.plan()
 # A register request takes the current session and the next sequence number.
 def requests(host_mac=0x02_4C_31_00_00_FE, host_ip=0xC0A8_0101, host_port=19506, window=16):
-    """Readout set-up, flow control and the resets of either side."""
+    """Readout set-up, flow control, the resets of either side and address
+    writes while records leave."""
     return [
         ("hello", "readout_hello"),
         ("write", "readout_dest", READOUT_DEST_MAC_HIGH,
@@ -86,13 +88,23 @@ def requests(host_mac=0x02_4C_31_00_00_FE, host_ip=0xC0A8_0101, host_port=19506,
         ("wait", "readout_reset_eth_wait", 20),
         ("hello", "readout_hello_after_eth"),
         ("write", "readout_enable_after_eth", READOUT_CONTROL, [(window << 8) | 1]),
-        ("wait", "readout_run2", 200),
+        # Address writes while records leave at the whole rate of the link,
+        # with the window open to 255 and the acknowledgements held
+        ("write", "readout_window_open", READOUT_CONTROL, [(255 << 8) | 1]),
+        ("mark", "readout_hold"),
+        ("address", "address"),
+        ("mark", "readout_release"),
+        ("write", "readout_window_back", READOUT_CONTROL, [(window << 8) | 1]),
+        ("wait", "readout_run2", 10),
         # Core side reset in mid-traffic
         ("write", "readout_reset_core", DOMAIN_RESET, [1 << 0]),
         ("wait", "readout_reset_core_wait", 20),
         ("read", "readout_status_after_core", READOUT_STATUS, 3),
         ("wait", "readout_run3", 200),
         ("read", "readout_final", READOUT_STATUS, 3),
+        # No acknowledgement is queued after the sequence, so none waits
+        # unsent at the end of the run
+        ("mark", "readout_hold"),
     ]
 
 
