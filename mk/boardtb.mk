@@ -16,12 +16,12 @@ BOARDTB_LAUNCH_CYCLES ?= 0
         board-tb-spy-flash board-tb-clockloss board-tb-icarus board-tb-fixed board-tb-tables-full board-tb-long board-tb-long32 \
         board-tb-long35 board-tb-spread-drift board-tb-clockloss-drift board-tb-swap-retry board-tb-clean \
         board-tb-edges board-tb-late-ack board-tb-spy-modes board-tb-build-spill board-tb-proto \
-        board-tb-spy-wrap board-tb-spy-oneshot board-tb-spy-long
+        board-tb-spy-wrap board-tb-spy-oneshot board-tb-spy-long board-tb-bc0-move
 
 TEST_TARGETS += board-tb board-tb-standin board-tb-errors board-tb-resets board-tb-tables board-tb-readout \
                 board-tb-spy-flash board-tb-clockloss board-tb-icarus board-tb-spread-drift board-tb-swap-retry \
                 board-tb-clockloss-drift board-tb-edges board-tb-late-ack board-tb-spy-modes board-tb-build-spill \
-                board-tb-proto
+                board-tb-proto board-tb-bc0-move
 
 # ============================================================================
 # CI cases, Verilator, on one shared build
@@ -38,6 +38,10 @@ board-tb: board-tb-build
 # Planted link, fast-command and frame faults with drifting clocks
 board-tb-errors: board-tb-build
 	$(BOARDTB_RUN) errors --negative
+
+# Off-time BC0 in mid-traffic and the on-time BC0 that returns the counter
+board-tb-bc0-move: board-tb-build
+	$(BOARDTB_RUN) bc0_move --negative
 
 # Every domain reset alone in mid-traffic
 board-tb-resets: board-tb-build

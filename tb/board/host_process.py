@@ -810,12 +810,13 @@ class Script:
         if kind == "hello":
             host.hello()
 
-    def do_unit(self, name):
+    def do_unit(self, name, *arguments):
         """Operations of a unit checker (readout_check, spy_check or
-        flash_check), one after the other, each logged as an H line."""
+        flash_check), one after the other, each logged as an H line. The
+        script's further words are passed to the checker's requests()."""
         import importlib
         module = importlib.import_module(f"{name}_check")
-        for operation in module.requests():
+        for operation in module.requests(*arguments):
             if self.host.pins.ended:
                 self.host.note(f"simulation ended in unit {name}")
                 return

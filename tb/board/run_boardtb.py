@@ -23,6 +23,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from eth_checks import EthLog, check_ethernet                  # noqa: E402
 import arrival_check                                            # noqa: E402
+import bc0_check                                                # noqa: E402
 import flash_check                                              # noqa: E402
 import clockloss_check                                          # noqa: E402
 import readout_check                                            # noqa: E402
@@ -134,6 +135,9 @@ class Case:
         self.resyncs = [self.wrap(k) - self.resync_lead for k in self.resync_wraps]
         last = max(start + length for start, length, _ in self.blocks)
         self.end = last + NOMINAL_LATENCY + 16 + int(row.get("tail") or 0)
+        # An off-time BC0 (faults item bc0) and the on-time BC0 that returns
+        # the counter split the compared crossings in three windows
+        self.move = bc0_check.move(self)
 
     def wrap(self, index):
         return self.first_bc0 + index * ORBIT
@@ -153,6 +157,8 @@ class Case:
     def windows(self):
         """Compared crossings, one list per reset, resync or clock loss."""
         stimulus = [a for start, length, _ in self.blocks for a in range(start, start + length)]
+        if self.move:
+            return bc0_check.windows(self, stimulus)
         if self.loss:
             return [[a for a in stimulus if a < self.loss[0]], [a for a in stimulus if a >= sum(self.loss)]]
         bounds = [(-1, None)]
@@ -501,9 +507,13 @@ def fault_file(case, directory):
         kind, link, place, bit = item.split(":")
         wrap_index, offset = place.split("+")
         absolute = case.wrap(int(wrap_index)) + int(offset)
-        if kind == "fc" and (absolute % 997 == 500 or l1a_at(absolute)
-                             or case.board_crossing(absolute) == 0 or absolute in case.resyncs):
+        if kind in ("fc", "bc0") and (absolute % 997 == 500 or l1a_at(absolute)
+                                      or case.board_crossing(absolute) == 0 or absolute in case.resyncs):
             raise SystemExit(f"{case.name}: planted fast-command fault on a command word at {absolute}")
+        # An off-time BC0 is a valid command word, so it may fall in a block
+        if kind == "bc0":
+            lines += [f"fc {int(link)} {absolute} {flag}" for flag in bc0_check.BC0_BITS]
+            continue
         if case.line_of(absolute) is not None:
             raise SystemExit(f"{case.name}: planted link fault inside a stimulus block at {absolute}")
         lines.append(f"{kind} {int(link)} {absolute} {int(bit)}")
@@ -798,8 +808,13 @@ def check_run(case, run, expected_dir, checks):
     eclk_rise = run.number("eclk_rise")
     latencies = []
     wraps_seen = set()
+    shifts = bc0_check.window_shifts(case, len(case.windows()))
     for index, compared in enumerate(case.windows()):
         label = "after reset" if index == 0 else "after the clock's return" if case.loss else f"after resync {index}"
+        # While an off-time BC0 holds the counter back, frames leave later by its lag
+        shift = shifts[index]
+        if case.move:
+            label = bc0_check.LABELS[index]
 
         def expected_frame(absolute):
             line = case.line_of(absolute)
@@ -818,7 +833,7 @@ def check_run(case, run, expected_dir, checks):
         ranked = sorted(score, key=score.get, reverse=True)
         found = bool(probe) and score[ranked[0]] >= 0.9 * len(probe) and score[ranked[1]] < 0.5 * len(probe)
         lags = [ranked[0]] if found else []
-        lag = ranked[0] if found else NOMINAL_LATENCY
+        lag = ranked[0] if found else NOMINAL_LATENCY + shift
         checks.check(found, f"{label}: output frames found at one latency",
                      f"{score[ranked[0]]} of {len(probe)} at {ranked[0]} crossings, next {score[ranked[1]]}")
         label_score = {value: sum(frame_at.get(a + value, (0, None))[1] is not None
@@ -889,19 +904,19 @@ def check_run(case, run, expected_dir, checks):
             latency = sorted(times)[len(times) // 2]
             arrival = crossing_time(compared[0]) + tap_delay
             capture = (eclk_rise - arrival) % bit_ps or bit_ps
-            excess = latency - NOMINAL_LATENCY * BITS_PER_CROSSING * bit_ps
+            excess = latency - (NOMINAL_LATENCY + shift) * BITS_PER_CROSSING * bit_ps
             spread = max(times) - min(times)
-            latencies.append(latency)
+            latencies.append(latency - shift * crossing_ps)
             checks.note(f"{label}: latency {latency} ps = {latency / bit_ps:.3f} bit periods = "
                   f"{latency / crossing_ps:.4f} crossings ({excess / bit_ps:+.3f} bit periods against 384); "
                   f"input cell delay {tap_delay + capture:.0f} ps (DELAYF {tap_delay} ps, capture wait {capture:.0f} ps); "
                   f"RELEASE {run.number('release')}, LAUNCH_CYCLES {run.number('launch_cycles')}, "
                   f"fc_slot {run.number('fc_slot')}")
             checks.check(-3 <= excess <= tap_delay + capture + 3 and spread <= 2,
-                         f"{label}: pin-to-pin latency is 32 crossings plus the input cell delay",
+                         f"{label}: pin-to-pin latency is {NOMINAL_LATENCY + shift} crossings plus the input cell delay",
                          f"{excess / bit_ps:+.3f} bit periods, spread {spread} ps")
         else:
-            checks.check(False, f"{label}: pin-to-pin latency is 32 crossings plus the input cell delay",
+            checks.check(False, f"{label}: pin-to-pin latency is {NOMINAL_LATENCY + shift} crossings plus the input cell delay",
                          "no frame matched")
 
     checks.check(len(latencies) == len(case.windows()) and max(latencies) - min(latencies) <= 2,
@@ -943,7 +958,8 @@ class BoardTiming:
         return self.case.board_crossing(absolute)
 
     def frame_crossing(self, t):
-        return round((t * 100 - self.start_centi) / self.crossing_centi) - NOMINAL_LATENCY
+        departure = round((t * 100 - self.start_centi) / self.crossing_centi)
+        return departure - NOMINAL_LATENCY - (self.case.move.shift(departure) if self.case.move else 0)
 
 
 def check_valid(case, run, expected_dir, expected_frames, checks):
@@ -1174,6 +1190,8 @@ def status_expectations(case):
     for item in (case.faults or "").split():
         kind, link, _, bit = item.split(":")
         link, bit = int(link), int(bit)
+        if kind == "bc0":
+            continue
         if kind == "link":
             address = 0x0001_0100 + 4 * link + 2
             value, _ = expected.get(address, (0, 0))
@@ -1371,9 +1389,10 @@ def changed_line(stimulus):
 
 def host_negatives(case, run_log, stimulus, shown):
     """Planted faults of the expectations that only the Ethernet checks see."""
-    if case.faults:
+    planted = [item for item in (case.faults or "").split() if not item.startswith("bc0:")]
+    if planted:
         saved = case.faults
-        case.faults = saved + " " + saved.split()[0]
+        case.faults = saved + " " + planted[0]
         result = check_run(case, Run(run_log), stimulus, Checks(quiet=True))
         case.faults = saved
         target = "every answer equals the reference's"
