@@ -145,6 +145,9 @@ def check(case, run, expected_dir, lines, checks):
     def crossing(t):
         return round((t * 100 - start_centi) / crossing_centi)
 
+    checks.check(run.number("release") == RELEASE, f"run with RELEASE {RELEASE}, from which the spans are derived",
+                 f"RELEASE {run.number('release')}")
+
     # Commands: the BC0 of every orbit wrap and the off-time one. The first
     # read by the moved count is logged one crossing after the BC0 event,
     # and the read crossing steps back by the lag there and forward by it at
@@ -166,36 +169,9 @@ def check(case, run, expected_dir, lines, checks):
                  + f", expected {(1 - bc0.lag) % ORBIT} and {1 + bc0.lag} in the first reads after the two BC0")
 
     # BC0 count and link states over Ethernet, each read in its stage
-    found, unparsed = responses(lines)
-    bounds = {"before": (0, time(bc0.bc0)), "lag": (time(bc0.bc0 + 2 + 2 * OUT_MAX), time(bc0.back)),
-              "after": (time(bc0.back + 2 + 2 * OUT_MAX), float("inf"))}
-    labels = [f"bc0_{stage}_{item}" for stage in STAGES for item in ("timing", "summary")] \
-        + [f"bc0_after_link_{link}" for link in range(LINKS)]
-    missing = [label for label in labels if label not in found or found[label][1] != 0]
-    misplaced = [label for label in labels if label in found
-                 and not bounds[label.split("_")[1]][0] < found[label][0] < bounds[label.split("_")[1]][1]]
-    checks.check(not unparsed and not missing and not misplaced,
-                 "BC0 count and link states read over Ethernet before, during and after the lag",
-                 " ".join(missing + misplaced) or f"unparsed lines {unparsed[:5]}")
-    if unparsed or missing:
-        return checks
-
-    counts = [found[f"bc0_{stage}_timing"][2][2] & 0xFF for stage in STAGES]
-    checks.check(counts == [0, 1, 2], "BC0 error count 0 before, 1 after the off-time BC0 and 2 after the return",
-                 " ".join(f"{stage} {count}" for stage, count in zip(STAGES, counts)))
-
-    summaries = {stage: found[f"bc0_{stage}_summary"][2] for stage in STAGES}
-    bad = [stage for stage, words in summaries.items()
-           if words[0] & ALL_LINKS or words[1] & ALL_LINKS != ALL_LINKS or words[2] & 0xFFFF
-           or words[3] & ALL_LINKS != ALL_LINKS]
-    checks.check(not bad, "link summary after each move: no link dead or late, none rejoined, all 24 in service",
-                 "; ".join(f"{stage} {' '.join(f'{word:08x}' for word in words)}" for stage, words in summaries.items()))
-
-    statuses = {link: found[f"bc0_after_link_{link}"][2] for link in range(LINKS)}
-    wrong = [f"link {link} {' '.join(f'{word:08x}' for word in words)}" for link, words in statuses.items()
-             if words[0] >> 24 & 0x5 or words[1] & 0xFF or not words[3] >> 31]
-    checks.check(not wrong, "every link after the return: not late, not dead, no missed slot, in service",
-                 "; ".join(wrong[:4]) or "24 links")
+    bounds = {"before": (0, time(bc0.bc0)), "lag": (time(bc0.bc0 + MOVED + OUT_MAX), time(bc0.back)),
+              "after": (time(bc0.back + MOVED + OUT_MAX), float("inf"))}
+    check_reads(lines, bounds, checks)
 
     # Drop: from the first read by the moved count until every buffer is
     # back in service
@@ -222,11 +198,46 @@ def check(case, run, expected_dir, lines, checks):
     outside = [a for a in invalid if not any(low <= a <= high for low, high in spans)]
     inside = [sum(1 for a in invalid if low <= a <= high) for low, high in spans]
     checks.check(not outside and all(count >= OUT_MIN for count in inside),
-                 f"frames invalid only from {BEFORE} crossings before each move to {AFTER} after it",
+                 f"frames invalid only in crossings -{BEFORE} to +{AFTER - bc0.lag} around the off-time BC0 and "
+                 f"-{BEFORE + bc0.lag} to +{AFTER} around the return",
                  "; ".join(f"{count} of {high - low + 1} invalid in crossings {low - at:+d} to {high - at:+d}"
                            for count, (low, high), at in zip(inside, spans, (bc0.bc0, bc0.back)))
                  + (f"; {len(outside)} outside, the first at {outside[0]}" if outside else ""))
     return checks
+
+
+def check_reads(lines, bounds, checks):
+    """Answers of the unit's reads, each answered in the time bounds of its
+    stage."""
+    found, unparsed = responses(lines)
+    labels = [f"bc0_{stage}_{item}" for stage in STAGES for item in ("timing", "summary")] \
+        + [f"bc0_after_link_{link}" for link in range(LINKS)]
+    missing = [label for label in labels if label not in found or found[label][1] != 0]
+    misplaced = [label for label in labels if label in found
+                 and not bounds[label.split("_")[1]][0] < found[label][0] < bounds[label.split("_")[1]][1]]
+    checks.check(not unparsed and not missing and not misplaced,
+                 "BC0 count and link states read over Ethernet before, during and after the lag",
+                 " ".join(missing + misplaced) or f"unparsed lines {unparsed[:5]}")
+    if unparsed or missing:
+        return
+
+    counts = [found[f"bc0_{stage}_timing"][2][2] & 0xFF for stage in STAGES]
+    checks.check(counts == [0, 1, 2], "BC0 error count 0 before, 1 after the off-time BC0 and 2 after the return",
+                 " ".join(f"{stage} {count}" for stage, count in zip(STAGES, counts)))
+
+    summaries = {stage: found[f"bc0_{stage}_summary"][2] for stage in STAGES}
+    bad = [stage for stage, words in summaries.items()
+           if words[0] & ALL_LINKS or words[1] & ALL_LINKS != ALL_LINKS or words[2] & 0xFFFF
+           or words[3] & ALL_LINKS != ALL_LINKS]
+    checks.check(not bad, "link summary after each move: no link dead or late, none rejoined, all 24 in service",
+                 "; ".join(f"{stage} {' '.join(f'{word:08x}' for word in words)}"
+                           for stage, words in summaries.items()))
+
+    statuses = {link: found[f"bc0_after_link_{link}"][2] for link in range(LINKS)}
+    wrong = [f"link {link} {' '.join(f'{word:08x}' for word in words)}" for link, words in statuses.items()
+             if words[0] >> 24 & 0x5 or words[1] & 0xFF or not words[3] >> 31]
+    checks.check(not wrong, "every link after the return: not late, not dead, no missed slot, in service",
+                 "; ".join(wrong[:4]) or "24 links")
 
 
 # ============================================================================
@@ -307,5 +318,5 @@ def negatives(case):
         ("every buffer in service in the first read after the off-time BC0", "bc0_kept",
          {"run_edit": kept_in_service}, "every buffer out of service from the first read"),
         ("the frame leaving 60 crossings after the off-time BC0 flagged invalid", "bc0_invalid",
-         {"run_edit": valid_cleared}, "frames invalid only from"),
+         {"run_edit": valid_cleared}, "frames invalid only in crossings"),
     ]

@@ -913,11 +913,11 @@ def check_run(case, run, expected_dir, checks):
                   f"RELEASE {run.number('release')}, LAUNCH_CYCLES {run.number('launch_cycles')}, "
                   f"fc_slot {run.number('fc_slot')}")
             checks.check(-3 <= excess <= tap_delay + capture + 3 and spread <= 2,
-                         f"{label}: pin-to-pin latency is {NOMINAL_LATENCY + shift} crossings plus the input cell delay",
-                         f"{excess / bit_ps:+.3f} bit periods, spread {spread} ps")
+                         f"{label}: pin-to-pin latency is {NOMINAL_LATENCY + shift} crossings plus the input "
+                         f"cell delay", f"{excess / bit_ps:+.3f} bit periods, spread {spread} ps")
         else:
-            checks.check(False, f"{label}: pin-to-pin latency is {NOMINAL_LATENCY + shift} crossings plus the input cell delay",
-                         "no frame matched")
+            checks.check(False, f"{label}: pin-to-pin latency is {NOMINAL_LATENCY + shift} crossings plus the "
+                         f"input cell delay", "no frame matched")
 
     checks.check(len(latencies) == len(case.windows()) and max(latencies) - min(latencies) <= 2,
                  "latency identical after reset and after every resync",
@@ -944,7 +944,8 @@ def check_run(case, run, expected_dir, checks):
 
 class BoardTiming:
     """Time base of the board testbench for the validity check: the frame of
-    absolute crossing A leaves 32 crossings after A's start."""
+    absolute crossing A leaves 32 crossings after A's start, later by the
+    lag of an off-time BC0 while it holds the counter back."""
 
     def __init__(self, case, run):
         self.case = case
