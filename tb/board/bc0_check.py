@@ -305,8 +305,17 @@ def decoded_later(lines):
     lines[index] = " ".join(fields)
 
 
+def other_release(lines):
+    """The run logged with RELEASE 27."""
+    for index, line in enumerate(lines):
+        if line.startswith("P release "):
+            lines[index] = "P release 27"
+            return
+
+
 def negatives(case):
     return [
+        ("run logged with RELEASE 27", "bc0_release", {"run_edit": other_release}, "from which the spans are derived"),
         ("off-time BC0 decoded one crossing later", "bc0_later", {"run_edit": decoded_later},
          "off-time BC0 decoded at its crossing"),
         ("BC0 count after the return read one more", "bc0_count", {"host_edit": count_more},
