@@ -16,12 +16,12 @@ BOARDTB_LAUNCH_CYCLES ?= 0
         board-tb-spy-flash board-tb-clockloss board-tb-icarus board-tb-fixed board-tb-tables-full board-tb-long board-tb-long32 \
         board-tb-long35 board-tb-spread-drift board-tb-clockloss-drift board-tb-swap-retry board-tb-clean \
         board-tb-edges board-tb-late-ack board-tb-spy-modes board-tb-build-spill board-tb-proto \
-        board-tb-spy-wrap board-tb-spy-oneshot board-tb-spy-long
+        board-tb-spy-wrap board-tb-spy-oneshot board-tb-spy-long board-tb-lockdrop
 
 TEST_TARGETS += board-tb board-tb-standin board-tb-errors board-tb-resets board-tb-tables board-tb-readout \
                 board-tb-spy-flash board-tb-clockloss board-tb-icarus board-tb-spread-drift board-tb-swap-retry \
                 board-tb-clockloss-drift board-tb-edges board-tb-late-ack board-tb-spy-modes board-tb-build-spill \
-                board-tb-proto
+                board-tb-proto board-tb-lockdrop
 
 # ============================================================================
 # CI cases, Verilator, on one shared build
@@ -110,6 +110,11 @@ board-tb-spread-drift: board-tb-build
 # The clock-loss case with the fast-command link drifting
 board-tb-clockloss-drift: board-tb-build
 	$(BOARDTB_RUN) clockloss_drift --negative
+
+# Multiplier lock lost in RUN, relock on the local reference and switch back
+# with the output word late in the core crossing
+board-tb-lockdrop: board-tb-build
+	$(BOARDTB_RUN) lockdrop --negative
 
 # Swap arm whose answer an Ethernet reset cuts, retried in the old session
 board-tb-swap-retry: board-tb-build

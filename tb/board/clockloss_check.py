@@ -436,7 +436,8 @@ def corrupt(lines, operator, arguments, loss_start):
         rises = [i for i, line in enumerate(lines) if line.startswith("C ") and line.split()[2] == "1"
                  and int(line.split()[1]) > loss_start]
         index = rises[int(arguments[0])]
-        for i in (index, index + 1):
+        fall = next(i for i in range(index + 1, len(lines)) if lines[i].startswith("C "))
+        for i in (index, fall):
             t, level = lines[i].split()[1:]
             lines[i] = f"C {int(t) + int(arguments[1])} {level}"
         return True

@@ -683,7 +683,8 @@ def check_run(case, run, expected_dir, checks):
     bit_ps = crossing_ps / BITS_PER_CROSSING
 
     def crossing_time(absolute):
-        return math.floor((run.number("start_centi") + absolute * run.number("crossing_centi") + 50) / 100)
+        return math.floor((run.number("start_centi") + absolute * run.number("crossing_centi")
+                           + time_shift(case, run, absolute) + 50) / 100)
 
     def absolute_of(time_ps, board_crossing, lag):
         """Absolute crossing with this board number whose nominal time is about lag crossings before."""
@@ -714,6 +715,11 @@ def check_run(case, run, expected_dir, checks):
         loss_start = crossing_time(case.loss[0])
         loss_fall = [t for t in valid_fall if loss_start < t <= loss_start + clockloss_check.DETECTION_PS][:1]
         loss_rise = [t for t in valid_rise if t > crossing_time(sum(case.loss))][:1]
+    # A lost multiplier lock clears it with the core reset of PLL_RESET, and
+    # the relock raises it with RUN
+    lock_drop = int(run.parameters.get("lock_drop", ["-1"])[0])
+    if lock_drop >= 0:
+        loss_rise += [t for t in valid_rise if t > crossing_time(lock_drop)][:1]
     unexplained = [t for t in valid_fall if t not in loss_fall and not any(abs(t - u) <= 10_000 for u in timing_fall)]
     unexplained += [t for t in valid_rise[1:] if t not in loss_rise
                     and not any(abs(t - u) <= 10_000 for u in timing_rise)]
@@ -925,23 +931,36 @@ def check_run(case, run, expected_dir, checks):
     return checks
 
 
+def time_shift(case, run, absolute):
+    """Shift in 0.01 ps of the fast-command word of absolute crossing A at
+    the pins: the senders' lag behind the clock, and the time base's shift
+    from the clock's return on."""
+    shift = int(run.parameters.get("shift_centi", ["0"])[0])
+    lag = int(run.parameters.get("link_shift_centi", ["0"])[0])
+    return lag + (shift if case.loss and absolute >= sum(case.loss) else 0)
+
+
 class BoardTiming:
     """Time base of the board testbench for the validity check: the frame of
     absolute crossing A leaves 32 crossings after A's start."""
 
     def __init__(self, case, run):
         self.case = case
+        self.run = run
         self.start_centi = run.number("start_centi")
         self.crossing_centi = run.number("crossing_centi")
 
     def time(self, absolute):
-        return math.floor((self.start_centi + absolute * self.crossing_centi + 50) / 100)
+        return math.floor((self.start_centi + absolute * self.crossing_centi
+                           + time_shift(self.case, self.run, absolute) + 50) / 100)
 
     def board_crossing(self, absolute):
         return self.case.board_crossing(absolute)
 
     def frame_crossing(self, t):
-        return round((t * 100 - self.start_centi) / self.crossing_centi) - NOMINAL_LATENCY
+        absolute = round((t * 100 - self.start_centi) / self.crossing_centi) - NOMINAL_LATENCY
+        shift = time_shift(self.case, self.run, absolute)
+        return round((t * 100 - self.start_centi - shift) / self.crossing_centi) - NOMINAL_LATENCY
 
 
 def check_valid(case, run, expected_dir, expected_frames, checks):
@@ -1108,7 +1127,9 @@ def fourstate_negatives(run_log, directory, planted):
 
 def check_units(case, run, expected_dir, checks):
     """Readout, spy and flash checks of the host's unit sequences."""
-    lines = Path(run.path).read_text().splitlines() + Path(case.host_log).read_text().splitlines()
+    lines = Path(run.path).read_text().splitlines()
+    if case.host:
+        lines += Path(case.host_log).read_text().splitlines()
     timeline = readout_check.Timeline.from_case(case, crossing_centi=run.number("crossing_centi"),
                                                 start_centi=run.number("start_centi"))
     expected = readout_check.Expected(expected_dir)

@@ -31,6 +31,13 @@ module tb_board;
 
     localparam integer OSC_HALF = 20000;
 
+    // The time base may return from a clock loss shifted by a signed time
+    // (+shift_centi, in 0.01 ps), and every sender keeps its phase to the
+    // returned clock. All 25 link senders may lag the experiment clock and
+    // the multiplier by a signed time (+link_shift_centi).
+    reg signed [63:0] shift_centi      = 64'sd0;
+    reg signed [63:0] link_shift_centi = 64'sd0;
+
     // The experiment clock may run off nominal by exp_ppm against the
     // oscillator, and every experiment time follows it
     integer    exp_ppm        = 0;
@@ -71,6 +78,7 @@ module tb_board;
     integer fc_drift_shift = 0;
     integer loss_at        = -1;
     integer loss_crossings = 0;
+    integer lock_drop_at   = -1;
     integer period         = 0;
     integer stored         = 0;
     integer quiet_from     = -1;
@@ -256,11 +264,19 @@ module tb_board;
     // Crossing A (absolute count from the start of the run) begins at
     // crossing_start(A); its board crossing number is (A + orbit_phase) mod
     // 3564, and the experiment clock rises at the start of every crossing.
+    function [63:0] returned_centi;
+        input [63:0] crossing;
+        begin
+            returned_centi = (loss_at >= 0 && crossing >= loss_at + loss_crossings) ? shift_centi : 64'd0;
+        end
+    endfunction
+
     function [63:0] bit_time;
         input [63:0] bit_index;
         input [63:0] early_centi;
         begin
-            bit_time = (START_CENTI + bit_index * crossing_centi / 64'd12 - early_centi + 64'd50) / 64'd100;
+            bit_time = (START_CENTI + bit_index * crossing_centi / 64'd12 - early_centi + link_shift_centi
+                        + returned_centi(bit_index / 64'd12) + 64'd50) / 64'd100;
         end
     endfunction
 
@@ -272,7 +288,8 @@ module tb_board;
         begin
             stopped = loss_at >= 0
                       && at >= (START_CENTI + loss_at * crossing_centi + 64'd50) / 64'd100
-                      && at < (START_CENTI + (loss_at + loss_crossings) * crossing_centi + 64'd50) / 64'd100;
+                      && at < (START_CENTI + (loss_at + loss_crossings) * crossing_centi + shift_centi
+                               + 64'd50) / 64'd100;
         end
     endfunction
 
@@ -285,31 +302,60 @@ module tb_board;
 
     initial begin : experiment_clock
         reg [63:0] half;
+        reg [63:0] at;
         half = 64'd0;
         forever begin
-            #((START_CENTI + half * crossing_centi / 64'd2 + 64'd50) / 64'd100 - $time);
+            at = (START_CENTI + half * crossing_centi / 64'd2 + returned_centi(half / 64'd2) + 64'd50) / 64'd100;
+            if (at > $time)
+                #(at - $time);
             exp_clk = ~half[0] & ~stopped($time);
             half    = half + 64'd1;
         end
     end
 
     // External edge clock multiplier: six times the experiment clock, in
-    // phase with it, locked 2 us after its reset is released
+    // phase with it, locked 2 us after its reset is released. It holds the
+    // phase of the lost clock until the release of its first reset after
+    // the return, while the edge clocks are stopped, and takes the returned
+    // phase from there. An edge that the new phase puts in the past is
+    // skipped, so the level holds instead of pulsing.
+    reg signed [63:0] edge_shift_centi = 64'sd0;
+
     initial begin : edge_multiplier
         reg [63:0] half;
+        reg [63:0] at;
         half = 64'd0;
         forever begin
-            #((START_CENTI + half * crossing_centi / 64'd12 + 64'd50) / 64'd100 - $time);
-            edge_clock = ~half[0];
-            half       = half + 64'd1;
+            at = (START_CENTI + half * crossing_centi / 64'd12 + edge_shift_centi + 64'd50) / 64'd100;
+            if (at > $time)
+                #(at - $time);
+            if (at >= $time)
+                edge_clock = ~half[0];
+            half = half + 64'd1;
         end
     end
+
+    always @(posedge ext_clk_reset_n)
+        if (loss_at >= 0 && $time > (START_CENTI + (loss_at + loss_crossings) * crossing_centi + shift_centi)
+                                    / 64'd100)
+            edge_shift_centi = shift_centi;
 
     always @(ext_clk_reset_n) begin
         edge_locked = 1'b0;
         if (ext_clk_reset_n === 1'b1) begin
             #(2_000_000);
             edge_locked = ext_clk_reset_n === 1'b1;
+        end
+    end
+
+    // Lost multiplier lock: with +lock_drop_at the lock line falls at the
+    // start of that crossing while the output runs on, and rises again 2 us
+    // after the next release of the multiplier reset
+    initial begin : lock_drop
+        #(1);
+        if (lock_drop_at >= 0) begin
+            #((START_CENTI + lock_drop_at * crossing_centi + 64'd50) / 64'd100 - $time);
+            edge_locked = 1'b0;
         end
     end
 
@@ -601,6 +647,23 @@ module tb_board;
             $fdisplay(log, "E %0d bc0 %0d", $time, dut.cmd_crossing);
     always @(dut.links.fc_aligned)
         $fdisplay(log, "E %0d fc_aligned %b", $time, dut.links.fc_aligned);
+    always @(dut.fc_slot)
+        $fdisplay(log, "E %0d fc_slot %0d", $time, dut.fc_slot);
+
+    // Output lanes from every entry into SWITCH to the end of the stop that
+    // follows, so that the park can be followed at the pins
+    reg parking = 1'b0;
+
+    always @(dut.clock_block.control.state) begin
+        parking = dut.clock_block.control.state == 4'd10
+                  || (parking && dut.clock_block.control.state >= 4'd1 && dut.clock_block.control.state <= 4'd5);
+        if (dut.clock_block.control.state == 4'd10)
+            $fdisplay(log, "E %0d lanes %02h", $time, out_lane_p);
+    end
+
+    always @(out_lane_p)
+        if (parking)
+            $fdisplay(log, "E %0d lanes %02h", $time, out_lane_p);
     always @(dut.links.select)
         $fdisplay(log, "E %0d select %06h", $time, dut.links.select);
     always @(dut.rst_core)
@@ -889,6 +952,9 @@ module tb_board;
         void'($value$plusargs("whole_early=%d", whole_early));
         void'($value$plusargs("loss_at=%d", loss_at));
         void'($value$plusargs("loss_crossings=%d", loss_crossings));
+        void'($value$plusargs("shift_centi=%d", shift_centi));
+        void'($value$plusargs("link_shift_centi=%d", link_shift_centi));
+        void'($value$plusargs("lock_drop_at=%d", lock_drop_at));
         void'($value$plusargs("period=%d", period));
         void'($value$plusargs("quiet_from=%d", quiet_from));
         if ($value$plusargs("l1a_list=%s", l1a_name)) begin : read_l1as
@@ -964,6 +1030,12 @@ module tb_board;
         $fdisplay(log, "P rgmii_ppm %0d", host.ppm);
         $fdisplay(log, "P faults %0d", fault_count);
         $fdisplay(log, "P loss %0d %0d", loss_at, loss_crossings);
+        $fdisplay(log, "P shift_centi %0d", shift_centi);
+        $fdisplay(log, "P link_shift_centi %0d", link_shift_centi);
+        $fdisplay(log, "P lock_drop %0d", lock_drop_at);
+`ifndef NETLIST
+        $fdisplay(log, "E %0d fc_slot %0d", $time, dut.fc_slot);
+`endif
         $fdisplay(log, "P period %0d", period);
         $fdisplay(log, "P quiet_from %0d", quiet_from);
         $fdisplay(log, "P l1a_list %0d", l1a_count);
