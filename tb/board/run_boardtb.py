@@ -893,7 +893,11 @@ def check_run(case, run, expected_dir, checks):
         if times and found:
             latency = sorted(times)[len(times) // 2]
             arrival = crossing_time(compared[0]) + tap_delay
-            capture = (eclk_rise - arrival) % bit_ps or bit_ps
+            # The edge clock is taken at the end, on the returned time base,
+            # so a window before the loss takes it back by the shift
+            moved = time_shift(case, run, sum(case.loss)) - time_shift(case, run, 0) if case.loss else 0
+            edge = eclk_rise - (moved / 100 if case.loss and compared[0] < case.loss[0] else 0)
+            capture = (edge - arrival) % bit_ps or bit_ps
             excess = latency - NOMINAL_LATENCY * BITS_PER_CROSSING * bit_ps
             spread = max(times) - min(times)
             latencies.append(latency)
