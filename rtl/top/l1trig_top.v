@@ -52,6 +52,7 @@ module l1trig_top #(
     wire eclk_l, clk_core, eclk_r, clk_word_r;
     wire rst_core, rst_right, rst_eth, rst_rx, rst_sram;
     wire board_valid, park_request;
+    reg  lanes_parked = 1'b0;
     wire bridge_open_aon, clock_present;
     wire [3:0] clock_state;
     wire [7:0] relock_count, loss_count;
@@ -231,7 +232,6 @@ module l1trig_top #(
     reg  [11:0] right_held   = 12'd0;
     reg  [3:0]  lane_bits    = 4'd0;
     reg  [3:0]  clock_bits   = 4'd0;
-    reg         lanes_parked = 1'b0;
 
     // The word boundary here is the crossing boundary, so a park request
     // parks the lanes from the next crossing on, after the clock's pulse
