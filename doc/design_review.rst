@@ -665,7 +665,61 @@ more before its RTL, in the same way. Its findings are listed in the following t
      - Stated beside the link summary record (interface document, section 3.4).
      - Not a test; a statement.
 
-7 Requirements Not Eased
+7 Faults Found at the Pins
+--------------------------
+
+Five faults of the complete design were found by cases run at the pins against the documents, and
+one more in the mend of the first. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 34 8 30 23
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A link 10 to 12 crossings early overwrites the slots of N = 3,552 + k with N = k at every
+       orbit wrap, because 3,564 = 222 x 16 + 12, so the link turns late and its words are lost.
+     - blocks
+     - The crossing buffer's slots follow a crossing count that runs on through the orbit wrap
+       (specification, section 4.3), and the arrival stamp uses the same counts.
+     - Case ci, links 7 and 13 twelve crossings early.
+   * - P2
+     - With the running count, a BC0 that moves the crossing counter leaves the words already
+       placed under other crossings, so wrong words can be presented.
+     - blocks
+     - Every buffer drops its words and leaves service in the first cycle of the next crossing and
+       returns sixteen words later.
+     - Case bc0_move (17 checks fail without the drop).
+   * - P3
+     - The park before the switch back starts at the core's crossing boundary and cuts the
+       forwarded clock's high half to 12 - rotation bit periods for rotations 7 to 11.
+     - degrades
+     - The output framer parks from its own word boundary, at the first slot where the clock may
+       rise, and acknowledges the park.
+     - Cases clockloss, clockloss_drift and lockdrop, word at bit 7.
+   * - P4
+     - Timing record word 1 shows an eye of one tap after every alignment at the stored tap.
+     - minor
+     - The commissioning eye is stored with the stored tap.
+     - Cases clockloss, clockloss_drift and spread_drift, unit timing_record.
+   * - P5
+     - ext_clk_reset_n is low 25 cycles, not 26, at every entry into PLL_RESET other than from RUN
+       and FALLBACK.
+     - degrades
+     - Every entry into PLL_RESET raises the edge PLL reset with the state.
+     - Every board case, reset pulse checks.
+   * - P6
+     - A write of IP_ADDRESS between the checksum and the header tears a frame, which every
+       receiver drops; a MAC write can mix two addresses.
+     - degrades
+     - The transmitter takes the addresses once per frame.
+     - Case readout, address writes while frames leave.
+
+8 Requirements Not Eased
 ------------------------
 
 No requirement was eased. The reviews changed the plan's formats, crossings, resets, budgets and
