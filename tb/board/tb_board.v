@@ -574,6 +574,15 @@ module tb_board;
     integer     bad_clock_words = 0;
     integer     frames_received = 0;
 
+    // With +quiet_from the per-crossing lines stop at that crossing, to keep
+    // the log of a long run after its last compared crossing small
+    function logging;
+        input [63:0] at;
+        begin
+            logging = quiet_from < 0 || at < (START_CENTI + quiet_from * crossing_centi + 64'd50) / 64'd100;
+        end
+    endfunction
+
     initial begin : receiver
         integer position;
         integer lane;
@@ -606,15 +615,6 @@ module tb_board;
     // ========================================================================
     reg [23:0] overflow_flags;
     integer    link;
-
-    // With +quiet_from the per-crossing lines stop at that crossing, to keep
-    // the log of a long run after its last compared crossing small
-    function logging;
-        input [63:0] at;
-        begin
-            logging = quiet_from < 0 || at < (START_CENTI + quiet_from * crossing_centi + 64'd50) / 64'd100;
-        end
-    endfunction
 
     always @(posedge dut.clk_core) if (logging($time)) begin
         if (dut.core.record_strobe === 1'b1)

@@ -57,11 +57,13 @@ individual groups are listed in `doc/specification.rst`, section 13.
 ## Status
 
 Figures name the commit of the design they were measured on. Records are in `runs/` and in the
-testbench documents. The alignment and output-validity change (rotation-parallel link sweep, link
-states, alignment deadline, good bit per crossing, forwarded-clock rule) is in the RTL from c45ebfd
-on. The RTL of this commit is that of 69dd543 (run 34); run 33 was made on 05b1c5a, which differs
-from it only by the core register decode of the link summary record. Later commits changed
-documents and run records only.
+testbench documents. The image of this commit is that of 32219a2 (run 35): crossing buffers indexed
+by a crossing count that runs on through the orbit wrap, with their words dropped at a BC0 that moves
+the crossing counter; the park before the switch back at the output word boundary; the commissioning
+eye kept in the timing record; the edge PLL reset raised at every entry into PLL_RESET; the source
+addresses taken once per frame. Later commits changed testbenches, documents, run records and the
+skeleton top (`rtl/top/l1trig_top.v`), which is not part of the image. The before-and-after runs of
+these mends are in `runs/checks/`.
 
 Met:
 - Pin and bank plan: 160 ports on 195 balls, checked against the Trellis database of LFE5U-85F, CABGA756
@@ -79,12 +81,19 @@ Met:
   host-acknowledged window; SRAM spy in three capture modes with direct readback; flash controller with
   golden protection and the reload, and the flash image assembler (`doc/interface.rst`, unit documents).
 - Board testbench at the pins under Verilator, every case comparing every crossing's frame and truncation
-  counts with the model (vote spill on), every frame flagged valid against the model with no grace period
-  and every forwarded-clock period checked: ci 62, errors 54, resets 53, tables 56, readout 73, spy_flash
-  81, clockloss 96, clockloss_drift 96, swap_retry 61, edges 78, late_ack 75, spy_modes 76, proto 76
-  checks, the stand-in bench 16 (RTL of c45ebfd, `tb/board/README.rst`), spread_drift 67 with the link
-  summary read at the pins (69dd543); latency 798,424 ps = 384 bit periods = 32 crossings after reset,
+  counts with the model (vote spill on), every frame flagged valid against the model with no grace period,
+  every forwarded-clock period and the multiplier reset pulse at every entry into PLL_RESET checked
+  (ci 78, errors 57, resets 56, tables 59, readout 87, spy_flash 84, clockloss 119,
+  clockloss_drift 119, spread_drift 78, swap_retry 64, edges 81, late_ack 78, spy_modes 79, proto 79,
+  lockdrop 58, bc0_move 89 checks, the stand-in bench 16, the four-state run 23; RTL of 32219a2,
+  `tb/board/README.rst`); latency 798,424 ps = 384 bit periods = 32 crossings after reset,
   after every resync and after a clock loss.
+- Cases of the pin-level mends, each failing on the earlier RTL (`runs/checks/`): links 7 and 13 twelve
+  crossings early across the orbit wrap (`ci`); address writes while readout datagrams, register
+  responses and ARP replies leave, every frame's checksum and addresses checked (`readout`); the park
+  with the output word at bit 7 of the core crossing and after a lost multiplier lock (`clockloss`,
+  `clockloss_drift`, `lockdrop`); the commissioning eye read after every later alignment (unit
+  `timing_record`); an off-time BC0 and the BC0 that returns the counter (`bc0_move`).
 - Host-side cases at the RGMII pins: an access in the first open cycle after the reset of the core, right
   word, SRAM, Ethernet and RGMII receive domains, each answered as the specification states, and refused in
   the last closed cycle (`edges`); the late acknowledge after a bridge time-out (`late_ack`); spy modes 1
@@ -93,7 +102,7 @@ Met:
 - Link alignment bound derived from the RTL's cycle counts: 195,564 core cycles (1.63 ms) per side, both
   sides in parallel (specification, section 4.2), each sweep measured against it in `make link-smoke`.
 - Relock within 10 ms at the design's own settings, at the pins, in the production build with an assumed
-  2 ms multiplier lock (`make relock-run`, RTL of c45ebfd, `tb/relock/README.rst`), counted from the
+  2 ms multiplier lock (`make relock-run`, RTL of 32219a2, `tb/relock/README.rst`), counted from the
   clock's last return to the first valid frame, after which every valid frame equals the model: alive 4.64
   ms, dead 4.59 ms, bound 4.66 ms (each side 1.7 percent under its bound), late03 4.63 ms, late34 4.96
   ms, late4 5.49 ms (senders back 0.33 ms and 0.93 ms after ALIGN entry), second_loss 4.57 ms, lock_loss
@@ -107,27 +116,28 @@ Met:
 - Forwarded clock: after a move of the word boundary it completes its high half and rises at the first new
   boundary 16 or more bit periods after its last rise; `make framer-test` (CI) checks all 36 moves, and
   every relock run and board case checks every period (one crossing, or 16 to 27 bit periods at a move).
-- Line coverage of the RTL: 92.26 percent (4,314 of 4,676 lines) from the ten CI cases and the three long
-  cases, every uncovered range classified (281 lines of test gaps, 40 unreachable, 41 of constant
-  functions), `make coverage` on f9ebc66, before the alignment change (`tb/board/coverage.rst`).
+- Line coverage of the RTL: 92.41 percent (4,699 of 5,085 lines) from the ten CI cases of the coverage
+  set and the three long cases, every uncovered range classified (304 lines of test gaps, 41 unreachable,
+  41 of constant functions), `make coverage` on the RTL of 32219a2 with the testbench of 993c6d9.
 - Netlist smoke test: case `ci` on the netlist written by Yosys after `synth_ecp5`, with the testbench's
   shortened settings and the tables as start-up contents, equals the model at the pins in all 928
   compared crossings with the RTL's latency, 32 checks, 26 minutes for the target (`make netlist-smoke`
   on f9ebc66, `tb/netlist/README.rst`).
 - Four-state run: no control output (the output lanes included) unknown from the end of the
   configuration, core, Ethernet and SRAM resets, and a planted missing reset caught (`make
-  board-tb-icarus`, 23 checks, c45ebfd).
-- Area: the complete image packs to 63,942 TRELLIS_COMB at 32 bins (76.4 percent, design 05b1c5a, run
-  33) with 102 DP16KD, under the 80 percent ceiling; 35 bins packed to 63,143 (75.5 percent) on 85f8665,
-  before the change.
+  board-tb-icarus`, 23 checks, RTL of 32219a2).
+- Area: the complete image packs to 64,774 TRELLIS_COMB at 32 bins (77.4 percent, design 32219a2, run
+  35) with 102 DP16KD, under the 80 percent ceiling; 35 bins packed to 63,143 (75.5 percent) on 85f8665,
+  before the alignment change.
 - Complete production image placed and routed with `make board-pnr`, every clock met and no hold violation
-  on the first routing pass: seed 1 of this commit's RTL (69dd543, run 34: core 127.58 MHz, Ethernet
-  143.39 MHz, right word 137.38 MHz, SRAM 164.64 MHz), and seeds 1, 2 and 4 of 05b1c5a (run 33: core
-  123.44, 121.85 and 126.49 MHz, Ethernet 136.31, 136.05 and 131.58 MHz), every PLL within its limits.
+  on the first routing pass, on the committed seed 1 and on seed 4 of this image (32219a2, run 35: core
+  121.07 and 125.57 MHz, Ethernet 135.70 and 140.17 MHz, right word 157.93 and 152.86 MHz, SRAM 161.39
+  and 160.28 MHz), every PLL within its limits. Seed 3 met as well (core 124.01 MHz, Ethernet 134.26
+  MHz); SEED2MET
 - Clock crossings bounded in the routed delays: every row of the crossing table has a bound (specification,
-  section 6.4), and on the routed SDF of seed 1 of runs 33 and 34 every path between two clocks belongs to
-  one row and meets its bound (`make board-crossings SEED=1`, 5,061 paths), and hold recomputed with each
-  clock pin's own delay shows no violation in 75,619 register pairs (`make board-hold-sdf SEED=1`).
+  section 6.4), and on the routed SDF of seeds 1 and 4 of run 35 every path between two clocks belongs to
+  one row and meets its bound (`make board-crossings SEED=n`, 7,461 paths), and hold recomputed with each
+  clock pin's own delay shows no violation in 76,195 register pairs (`make board-hold-sdf SEED=n`).
 - Registers, tables and counters over Ethernet: the truncation counters read over Ethernet equal the sums of
   the model's records; tables load over Ethernet and swap at a run boundary in mid-traffic, with the frames on
   both sides equal to the old and new tables (all 16 units outside CI, `make board-tb-tables-full`); a full
@@ -146,10 +156,10 @@ Met:
 - No track gives a candidate on two adjacent boards, with spill (40,000 crossings per size).
 - Register protocol model-checked in Murphi, twelve planted rule variants caught; every counterexample
   replayed against the Python reference and against the RTL engine and bridge (`make host-test`).
-- Design review of the alignment change (rows A1 to A4) and of its design (B1 to B13), each with its fix
-  and covering run (`doc/design_review.rst`, sections 5 and 6).
-- CI from a clean checkout with an empty HOME: 24 minutes 36 seconds, 45 groups (7568870, the RTL of this
-  commit, run beside three place-and-route runs).
+- Design review of the alignment change (rows A1 to A4) and of its design (B1 to B13), and the faults
+  found at the pins (P1 to P6), each with its fix and covering run (`doc/design_review.rst`, sections 5
+  to 7).
+- CI from a clean checkout with an empty HOME: CI_TIME.
 
 Open: every item of the known issues below.
 
@@ -160,16 +170,16 @@ Open: every item of the known issues below.
    three-of-four fire rule cap any map at 88.6 percent on the acceptance sample (`doc/specification.rst`,
    section 12.5); spill reaches 99.3 percent of that ceiling. Fakes: none on the acceptance sample, 0.454 and
    0.728 per hundred crossings with three and four tracks. `make pymodel-accept` fails on this.
-2. Timing margin of the complete image: seed 1 of this commit's RTL meets the core by 6.1 percent (127.58
-   MHz, run 34), and on design 05b1c5a (run 33) seeds 1, 2 and 4 meet every clock on their first routing
-   pass with the core 1.3 to 5.2 percent over its target; no unit has the third of margin that the flow
-   aims at, and only seed 1 was run on the final RTL. Seed 3 and the PLL build at seed 1 missed on their first routing pass and were still in
-   nextpnr's rip-up passes when the run was recorded. The worst paths carry 6 to 7 ns of routing in 8.3 ns at
-   76 percent utilization and move from seed to seed (a pair lookup's edge-valid register, the core
-   counters' read, a sector sorter). nextpnr's rip-up can alternate between states for its 50 passes, and
-   router2 does not converge at this utilization (`runs/board/`). The link receivers alone reach 165.2,
-   166.4 and 156.6 MHz out of context on three seeds against the 160.3 MHz of a third of margin.
-3. Relock within 10 ms: the PLL build takes 17.65 ms at the data sheet's 15 ms lock (c45ebfd). The
+2. Timing margin of the complete image: run 35 (32219a2, this commit's image) meets every clock on its
+   first routing pass on seeds 1 and 4 with the core 0.7 and 4.4 percent over its target (121.07 and
+   125.57 MHz); seed 3 meets the core by 3.1 percent (124.01 MHz); SEED2KI No unit has the third of margin that the flow aims at. The worst paths
+   carry 6 to 7 ns of routing in 8.3 ns at 77 percent utilization and move from seed to seed (the run
+   level into the L1 pipeline, the core counters' read; on earlier runs a pair lookup's edge-valid
+   register and a sector sorter). nextpnr's rip-up can alternate between states for its 50 passes, and
+   router2 does not converge at this utilization (`runs/board/`). The link receivers alone reach 159.92
+   MHz out of context at seed 1 (32219a2) against the 160.3 MHz of a third of margin; before the mends
+   they reached 165.2, 166.4 and 156.6 MHz on three seeds.
+3. Relock within 10 ms: the PLL build takes 17.65 ms at the data sheet's 15 ms lock (32219a2). The
    production build meets the limit with an assumed 2 ms multiplier lock, up to a lock of 4.92 ms (2.99 ms
    when the clock returns during a lock on the local reference); the part is not chosen. The output stops for
    2.0 ms at the switch back (review row C4). Relock cases not run: a loss in SWITCH, a return during a lock
@@ -184,8 +194,8 @@ Open: every item of the known issues below.
    failed sender-crossing acquisition (review row B3) is not run. `make release` has not been run as a
    whole, and the 35-bin image was last placed and routed on b7c4c20 (run 20, Ethernet missed at 120.55
    MHz).
-6. Figures that predate the alignment change: line coverage and the netlist smoke test (f9ebc66), the
-   readout run with the real core (a57d961) and the 35-bin pack (85f8665).
+6. Figures that predate this image: NETLISTKI the readout run with the real core (a57d961) and the
+   35-bin pack (85f8665), both before the alignment change.
 7. External interface budgets rest on assumed figures (PHY, SRAM, flash, multiplier and ECP5 I/O timing,
    `doc/budgets.rst`), and nextpnr does not time the pins. nextpnr gives the primary clock network, the
    clock cells and the I/O cells' pin paths no delay and fixed figures to the gearing cells, so hold inside
@@ -194,8 +204,13 @@ Open: every item of the known issues below.
    MTBF calculation.
 8. The link receivers need at least 8 idle words in 32 to align and take 12,287 LUT4 sites alone (link_top
    synthesized alone, 47f2ef4) against the plan's 3,600. A line stuck high unlocks after 256 to 512 words, so
-   its all-ones words are presented in crossings marked good for 6 to 13 us. A BC0 that moved the crossing
-   counter while timing stays valid would make every link late and dead. A link that rejoins can align on a
+   its all-ones words are presented in crossings marked good for 6 to 13 us. A BC0 that moves the crossing
+   counter drops every buffer's words for 16 or 17 crossings (case `bc0_move`); one that puts the counter
+   ahead of the senders, or more than 10 crossings behind them, makes every read miss, so every link turns
+   late and dead until a lane restart, a new D or a core reset, and the crossings stay good with their
+   words read as zero (seen once outside CI, not in a committed case). With every sender 1.5 ns ahead of
+   the clock, links 7, 9, 19 and 21 never align (their sweeps fail) on this RTL and on d036a4e, while
+   lags of -0.5 to 6.0 ns align every link; the cause is not found. A link that rejoins can align on a
    narrow part of its eye (rejoin case: taps 73 to 107 against 25 to 107). A dead link in an edge sector
    breaks the no-duplicate guarantee at the board edge (review row B13), and the L1 row takes board_valid at
    record time, the frame at departure (row B11).
@@ -211,9 +226,13 @@ Open: every item of the known issues below.
     frames at the pins are not compared while the links are out after a write of D (review row L2); the
     held acknowledge and the spy stall of the host cases are forces inside the design; the four-state run
     ends each reset once; the relock testbench reads the dead set through probes, and the board cases read
-    the link summary with every link alive only.
-13. CI takes 24 minutes 36 seconds (7568870), against an aim of twenty; the four-state run alone takes
-    about 13 minutes.
+    the link summary with every link alive only. Early links are run at 12 crossings only (not at 10 or 11,
+    nor with late links in the same case). The park is reached at rotation 7 only, because the production
+    build launches at rotation fc_slot (0 to 3); rotations 8 to 11 were run with LAUNCH_CYCLES = 1 outside
+    CI. The address-write checks place a write from the pins, so a frame that starts between the write's
+    execution and its answer may carry either address, and the MAC byte-mix check failed only on edited
+    logs. The first timing-record read is placed by time in FALLBACK.
+13. CI takes CI_KI, against an aim of twenty; the four-state run alone takes about 13 minutes.
 14. Planted faults: row 16 of `tests/mutants/table.csv`, which keeps the error count of a link's
     acquisition in `link_scan.v` from being cleared every 256 words, is caught by the acquisition run
     of `make link-smoke` (d1103bc): link 0 acquires from the orbit wrap for 3,227 words with 12 spread

@@ -446,3 +446,40 @@ On its SDF the hold and crossing checks pass as on run 33:
     check_crossings: 33 table rows, 44 list entries, 5061 paths, 32 gearing cells, 0 errors
 
 The picture `placement_run34.png` shows it. Only seed 1 was run on this design.
+
+## Run 35: the five pin-level mends
+
+Run 35 is the design of 32219a2: the crossing buffers indexed through the orbit wrap with their drop
+at a moved counter, the park at the output word boundary, the stored commissioning eye, the edge PLL
+reset raised at every entry into PLL_RESET and the transmitter's addresses taken per frame. Later
+commits change the testbenches, the documents and the skeleton top only, so the image is the same.
+It packs to 64,774 TRELLIS_COMB (77 percent, 839 more than run 34) with 102 DP16KD. Seeds 1 to 4 ran
+side by side with `make board-pnr SEED=n`. Seed 1, the committed seed, met every clock with no hold
+violation on its first routing pass after 1 h 23 min, and seed 4 after 44 min:
+
+    seed 1                                               seed 4
+    core             120.25 MHz  Fmax   121.07 MHz  met  125.57 MHz  met
+    right word       120.25 MHz  Fmax   157.93 MHz  met  152.86 MHz  met
+    Ethernet         125.00 MHz  Fmax   135.70 MHz  met  140.17 MHz  met
+    SRAM             133.33 MHz  Fmax   161.39 MHz  met  160.28 MHz  met
+    always-on         25.00 MHz  Fmax   128.29 MHz  met  128.88 MHz  met
+    RGMII receive    125.00 MHz  Fmax   194.29 MHz  met  179.99 MHz  met
+    experiment        40.08 MHz  Fmax   736.92 MHz  met  486.38 MHz  met
+    hold: no violation in the post-route analysis (both seeds)
+
+The worst core path of seed 1 runs from the run level board_valid_run to the L1 pipeline's frame
+register (8.26 ns, 6.61 ns of it routing), and that of seed 4 through the core counters' read
+(7.96 ns). The worst Ethernet paths are the spy port's read timer (seed 1) and the flash address
+(seed 4). None passes through the crossing buffers. The seed 1 margin of 0.7 percent in the core is
+the smallest of any met run so far. On the SDF of both seeds the hold and crossing checks pass:
+
+    check_hold_sdf: 7 clock roots, 32 gearing cells, 2 relock steps, 0 errors (76,195 register pairs)
+    check_crossings: 33 table rows, 44 list entries, 7461 paths, 32 gearing cells, 0 errors
+
+The crossing paths rise from 5,061 to 7,461, because the right-side link FIFOs carry N bits 11 and 10
+with every word. Out of context, `make link-ooc` at seed 1 gives the link receivers 159.92 MHz in the
+core clock against 160.3 MHz of a third of margin, after two changes that this run carries: the
+running count's offsets are formed a cycle ahead (the first form put a 6.4 ns path at 156.8 MHz) and
+the hit a cycle ahead compares N with a prepared target instead of the indexed slot (159.6 MHz).
+
+The picture `placement_run35.png` shows seed 1.
