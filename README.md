@@ -121,8 +121,8 @@ Met:
   41 of constant functions), `make coverage` on the RTL of 32219a2 with the testbench of 993c6d9.
 - Netlist smoke test: case `ci` on the netlist written by Yosys after `synth_ecp5`, with the testbench's
   shortened settings and the tables as start-up contents, equals the model at the pins in all 928
-  compared crossings with the RTL's latency, 32 checks, 26 minutes for the target (`make netlist-smoke`
-  on f9ebc66, `tb/netlist/README.rst`).
+  compared crossings with the RTL's latency, 32 checks, 12 minutes for the target (`make netlist-smoke`
+  on the RTL of 32219a2, testbench 5d23636, `tb/netlist/README.rst`).
 - Four-state run: no control output (the output lanes included) unknown from the end of the
   configuration, core, Ethernet and SRAM resets, and a planted missing reset caught (`make
   board-tb-icarus`, 23 checks, RTL of 32219a2).
@@ -133,7 +133,7 @@ Met:
   on the first routing pass, on the committed seed 1 and on seed 4 of this image (32219a2, run 35: core
   121.07 and 125.57 MHz, Ethernet 135.70 and 140.17 MHz, right word 157.93 and 152.86 MHz, SRAM 161.39
   and 160.28 MHz), every PLL within its limits. Seed 3 met as well (core 124.01 MHz, Ethernet 134.26
-  MHz); SEED2MET
+  MHz); seed 2 had not finished its first routing pass after two hours when this was recorded.
 - Clock crossings bounded in the routed delays: every row of the crossing table has a bound (specification,
   section 6.4), and on the routed SDF of seeds 1 and 4 of run 35 every path between two clocks belongs to
   one row and meets its bound (`make board-crossings SEED=n`, 7,461 paths), and hold recomputed with each
@@ -159,7 +159,8 @@ Met:
 - Design review of the alignment change (rows A1 to A4) and of its design (B1 to B13), and the faults
   found at the pins (P1 to P6), each with its fix and covering run (`doc/design_review.rst`, sections 5
   to 7).
-- CI from a clean checkout with an empty HOME: CI_TIME.
+- CI from a clean checkout with an empty HOME: all 47 groups passed in 26 minutes 59 seconds
+  (0446313, run with `make -k` beside three place-and-route runs and a netlist build).
 
 Open: every item of the known issues below.
 
@@ -172,7 +173,10 @@ Open: every item of the known issues below.
    0.728 per hundred crossings with three and four tracks. `make pymodel-accept` fails on this.
 2. Timing margin of the complete image: run 35 (32219a2, this commit's image) meets every clock on its
    first routing pass on seeds 1 and 4 with the core 0.7 and 4.4 percent over its target (121.07 and
-   125.57 MHz); seed 3 meets the core by 3.1 percent (124.01 MHz); SEED2KI No unit has the third of margin that the flow aims at. The worst paths
+   125.57 MHz), and seed 3 by 3.1 percent (124.01 MHz). Seed 2 had not finished its first routing pass
+   after two hours, its overuse swinging between about 900 and 9,300 arcs. The PLL build and the 35-bin
+   image were not placed and routed on this image. No unit has the third of margin that the flow aims at.
+   The worst paths
    carry 6 to 7 ns of routing in 8.3 ns at 77 percent utilization and move from seed to seed (the run
    level into the L1 pipeline, the core counters' read; on earlier runs a pair lookup's edge-valid
    register and a sector sorter). nextpnr's rip-up can alternate between states for its 50 passes, and
@@ -194,7 +198,7 @@ Open: every item of the known issues below.
    failed sender-crossing acquisition (review row B3) is not run. `make release` has not been run as a
    whole, and the 35-bin image was last placed and routed on b7c4c20 (run 20, Ethernet missed at 120.55
    MHz).
-6. Figures that predate this image: NETLISTKI the readout run with the real core (a57d961) and the
+6. Figures that predate this image: the readout run with the real core (a57d961) and the
    35-bin pack (85f8665), both before the alignment change.
 7. External interface budgets rest on assumed figures (PHY, SRAM, flash, multiplier and ECP5 I/O timing,
    `doc/budgets.rst`), and nextpnr does not time the pins. nextpnr gives the primary clock network, the
@@ -232,7 +236,8 @@ Open: every item of the known issues below.
     CI. The address-write checks place a write from the pins, so a frame that starts between the write's
     execution and its answer may carry either address, and the MAC byte-mix check failed only on edited
     logs. The first timing-record read is placed by time in FALLBACK.
-13. CI takes CI_KI, against an aim of twenty; the four-state run alone takes about 13 minutes.
+13. CI takes 26 minutes 59 seconds (0446313, on a loaded machine), against an aim of twenty; the
+    four-state run alone takes about 13 minutes.
 14. Planted faults: row 16 of `tests/mutants/table.csv`, which keeps the error count of a link's
     acquisition in `link_scan.v` from being cleared every 256 words, is caught by the acquisition run
     of `make link-smoke` (d1103bc): link 0 acquires from the orbit wrap for 3,227 words with 12 spread

@@ -482,4 +482,11 @@ core clock against 160.3 MHz of a third of margin, after two changes that this r
 running count's offsets are formed a cycle ahead (the first form put a 6.4 ns path at 156.8 MHz) and
 the hit a cycle ahead compares N with a prepared target instead of the indexed slot (159.6 MHz).
 
+Seed 3 met every clock with no hold violation on its first pass after 1 h 36 min (core 124.01 MHz,
+right word 150.76, Ethernet 134.26, SRAM 165.84 MHz); its worst core path is the crossing phase's
+copy into a right-side buffer (8.06 ns, 7.31 ns of it routing). Seed 2 was still in its first routing pass after 2 h 3 min, with
+its overuse swinging between about 900 and 9,300 arcs, when this record was written, so it has no
+result. The hold and crossing checks
+were run on seeds 1 and 4 only.
+
 The picture `placement_run35.png` shows seed 1.
