@@ -76,8 +76,8 @@ A word of sender crossing S has the nominal arrival crossing N = (S + D) mod 3,5
 offset D is a 12-bit build parameter with the default 16. The host can overwrite it, and it
 survives every reset, resync and clock loss. Each receiver reports its measured arrival offset,
 which is the board crossing at arrival minus S, modulo 3,564, so that D can be set at commissioning
-and drift is seen. The crossing buffer of each link is written at N and read by the board crossing
-counter. A word may arrive later than N by up to the arrival window of Section 4.3 without changing
+and drift is seen. The crossing buffer of each link is written at N and read in board crossing
+N + 3. A word may arrive later than N by up to the arrival window of Section 4.3 without changing
 the output.
 
 The crossing quantities are summarized in the following table.
@@ -436,11 +436,12 @@ reset, and so every relock after a clock loss, restarts all lanes of its domain 
 The fast-command receiver keeps the sequencer that tests one rotation at a time (link_align). A
 fast-command word is good when its bits [11:8] are 1011 and its check bits are right, and a test
 passes when all DWELL words are good. The tap search runs only at commissioning, which is the first
-alignment after configuration or an alignment requested by the host. The confirmed tap is stored in
-registers that no reset touches, and every later alignment moves to the stored tap and searches only
-the rotation. The DELAYF range of 128 taps of about 25 ps (3.2 ns) exceeds one bit period (2.08 ns),
-so a new search could settle one bit away and move the output frame by one bit. Four bad words within
-256 unlock the receiver.
+alignment after configuration or an alignment requested by the host. The confirmed tap is stored,
+together with the first tap and the width of the eye that its sweep found, in registers that no
+reset touches, and every later alignment moves to the stored tap and searches only the rotation. The
+DELAYF range of 128 taps of about 25 ps (3.2 ns) exceeds one bit period (2.08 ns), so a new search
+could settle one bit away and move the output frame by one bit. Four bad words within 256 unlock the
+receiver.
 
 The cycles of each alignment step at the production parameters are given in the following table,
 counted from the RTL. A cycle is one core or right word clock cycle of 8.317 ns. Test starts are a
@@ -540,16 +541,29 @@ including late links.
 4.3 Crossing Buffer and Arrival Window
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Every word of a locked lane is written into its link's crossing buffer with N. The buffer has
-sixteen slots indexed by N mod 16, each holding the word and N bits 5 and 4 as a tag. During
-crossing B the slot of N = B - 3 is read, and the word is registered at the next phase 0, so the
-words of N are presented during crossing N + 4. A slot whose tag differs from N bits 5 and 4 reads
-as zero and counts as a missed slot. A buffer is in service after sixteen consecutive words without
-a gap of more than six core cycles, and a gap, a core reset or a new D takes it out of service. The
-service level changes only at the end of a crossing, so it holds through every read.
-Because N is counted from S and never from the arrival time, the presented words do not depend on
-the link's phase, its tap or the FIFO latency, as long as each word arrives inside the arrival
-window.
+Every word of a locked lane is written into its link's crossing buffer with N bits 11, 10 and
+5 to 0, which the lane and, on the right side, the FIFO carry with the word. The buffer has sixteen
+slots, indexed on write and read by a six-bit running crossing count that goes on through the orbit
+wrap and that neither BC0 nor a reset restarts. Each slot holds the word and bits 5 and 4 of its
+running count as a tag. During crossing B the slot of the running count of crossing B - 3 is read,
+and the word is registered at the next phase 0, so the words of N are presented during crossing
+N + 4. A slot whose tag differs from that of the crossing read reads as zero and counts as a missed
+slot.
+
+A word is written at its running index, which is N bits 5 to 0 plus the difference between the
+running count and the crossing read, taken for N's orbit. That difference grows by 44 (3,564 mod 64)
+at every orbit wrap, so a word of the next orbit (N below 1,024 while the crossing read is 2,048 or
+above) takes the difference plus 44, and a word of the previous orbit (N of 3,072 or above while the
+crossing read is below 1,024) the difference minus 44. The slot of a word is therefore overwritten
+only by the word 16 crossings later, across the orbit wrap as well.
+
+A buffer is in service after sixteen consecutive words without a gap of more than six core cycles,
+and a gap, a core reset, a new D or a BC0 that moves the board crossing counter takes it out of
+service. A moved counter changes the difference, so every buffer drops the words it holds in the
+first cycle of the next crossing, before its read, and is back in service sixteen words later. The service level changes only at the
+end of a crossing, so it holds through every read. Because N is counted from S and never from the
+arrival time, the presented words do not depend on the link's phase, its tap or the FIFO latency, as
+long as each word arrives inside the arrival window.
 
 The words leave the link receivers at the fixed interface of the following table. All five outputs
 change only at phase 0 and hold for the three cycles of a crossing.
@@ -598,8 +612,9 @@ D should be set to the largest measured arrival offset of the 24 links. Every li
 its nominal crossing or earlier, and t stays below 12 bit periods, inside the window of both sides,
 as long as the arrival offsets of all links lie within 12 crossings of each other.
 
-The crossing buffer stamps every word with bx bits 5 to 0 and the phase at its write, its bit
-offset and N bits 5 to 0. The measured arrival offset is A = D + (bx - N) - c modulo 3,564, where c
+The crossing buffer stamps every word with the running count of bx and the phase at its write,
+its bit offset and its running index. The measured arrival offset is A = D + (bx - N) - c modulo
+3,564, with bx - N taken from the two running counts, so it holds across the orbit wrap. Here c
 (0 to 3) converts the write time into the crossing of the first bit, together with the bit position
 p (0 to 11) of the first bit in that crossing. On the right side c assumes a FIFO transfer of three
 core cycles, so A and p can be off by up to four bit periods there. A link arriving at its nominal
@@ -979,8 +994,11 @@ every crossing. The model meets the fake target and misses the efficiency target
 
 The latency runs from the first bit of an input word at the pins, at its nominal arrival crossing
 N, to the first bit at the pins of the output frame computed from crossing N. It is exactly 32
-crossings, which are 96 core cycles and 384 bit periods, plus only the fixed delays of the I/O
-cells. It is allocated as follows, in the order of the path.
+crossings, which are 96 core cycles and 384 bit periods, plus the fixed delays of the I/O cells and
+the phase of the input bits to the edge clock, less than one bit period. That phase stays the same
+through every reset and resync, and through every relock as far as the edge clock returns to its
+phase against the experiment clock (External Interface Timing Budgets, section 2.3). The latency
+is allocated as follows, in the order of the path.
 
 ==============================================  =========  ==========
 Stage                                           Crossings  Ends after
@@ -1107,7 +1125,7 @@ Free run            after a reset without reference, output near 240.48 MHz     
 Lock indication     low whenever the output is not usable, so the controller    RUN and FALLBACK, Section 8.2
                     can relock on it
 Reset               output stopped low and ext_clk_locked low while             PLL_RESET, Section 8.2
-                    ext_clk_reset_n is low (at least 1.04 us)
+                    ext_clk_reset_n is low (26 oscillator cycles, 1.04 us)
 Output jitter       at most 50 ps peak to peak (assumed), 2.4 percent of the    link capture, Section 4.1
                     2,079 ps bit period
 ==================  ==========================================================  ===============================
@@ -1385,8 +1403,10 @@ SWITCH     output lanes parked                                    when the lanes
 In the trigger board ALIGN waits for the fast-command receiver's timing_valid, which rises at the
 first BC0 once the receiver is aligned, and for links_ready, which the link receivers set while
 every segment link is in service or declared dead (Section 4.2). WAIT_BC0 waits for timing_valid as
-well, so it passes in one cycle after ALIGN. The skeleton waits for its fast-command frame pattern
-and holds links_ready high.
+well, so it passes in one cycle after ALIGN. The skeleton has no word alignment. It takes the
+fast-command link as aligned while bits [11:8] of the word at its one fixed word phase read 1011,
+and it holds links_ready high. Its LEDs, RGMII pins and output data are placeholders, and its
+forwarded clock stays high for 10 bit periods once after each core reset.
 
 The alignment deadline align_deadline is a level of the controller. It rises ALIGN_DEADLINE =
 100,000 cycles (4.0 ms) after the first entry into ALIGN since the last PLL_RESET and stays high
@@ -1446,12 +1466,19 @@ reference, so the output link runs with board_valid = 0 until the experiment clo
 the board reaches RUN. The controller counts every entry into RUN, every counted loss and every
 entry into RUN with align_deadline high in 8-bit counters (CLOCK_COUNTS).
 
-The reference select moves only in PLL_RESET, two cycles after the edge PLL reset is asserted, so
-an edge PLL never runs while its reference switches. Before the planned switch back, SWITCH asks
-the core to park every output lane and the forwarded clock low from the next crossing boundary and
-waits for the synchronized acknowledge, so the stop leaves no short pulse on the forwarded clock.
-The core reset, released at the end of ECLK_ON, releases the lanes, and ECLK_ON withdraws the
-request.
+Every entry into PLL_RESET raises the edge PLL reset with the state, so the reset, and with it
+ext_clk_reset_n, is asserted exactly while the controller is in PLL_RESET, for 26 cycles (1.04 us),
+and at configuration from the start. The reference select moves only in PLL_RESET, two cycles after
+the edge PLL reset is asserted, so an edge PLL never runs while its reference switches.
+
+Before the planned switch back, SWITCH sends a park request, synchronized to the core clock, to the
+output framer. The framer parks every lane and the forwarded clock low from the first output word
+boundary at which the forwarded clock may rise, so the last high half of six bit periods and the
+last word both leave whole, and it parks slot by slot inside the ODDRX2F group. Its parked level is
+the acknowledge that SWITCH waits for, synchronized, so the stop leaves no short pulse on the
+forwarded clock. Only a core reset ends the park. The core reset of PLL_RESET, released at the end
+of ECLK_ON, releases the lanes, and ECLK_ON withdraws the request. The skeleton parks its lanes at
+its crossing boundary, which is its word boundary.
 
 While the edge clocks are stopped, from PLL_RESET to ECLK_ON, the output lanes and the forwarded
 clock stop as well. In the external build this happens only at configuration, on the planned switch

@@ -23,9 +23,11 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 
 from eth_checks import EthLog, check_ethernet                  # noqa: E402
 import arrival_check                                            # noqa: E402
+import bc0_check                                                # noqa: E402
 import flash_check                                              # noqa: E402
 import clockloss_check                                          # noqa: E402
 import readout_check                                            # noqa: E402
+import reset_pulse_check                                        # noqa: E402
 import retry_check                                              # noqa: E402
 import spy_check                                                # noqa: E402
 from flash_check import dump_ranges                             # noqa: E402
@@ -133,6 +135,9 @@ class Case:
         self.resyncs = [self.wrap(k) - self.resync_lead for k in self.resync_wraps]
         last = max(start + length for start, length, _ in self.blocks)
         self.end = last + NOMINAL_LATENCY + 16 + int(row.get("tail") or 0)
+        # An off-time BC0 (faults item bc0) and the on-time BC0 that returns
+        # the counter split the compared crossings in three windows
+        self.move = bc0_check.move(self)
 
     def wrap(self, index):
         return self.first_bc0 + index * ORBIT
@@ -152,6 +157,8 @@ class Case:
     def windows(self):
         """Compared crossings, one list per reset, resync or clock loss."""
         stimulus = [a for start, length, _ in self.blocks for a in range(start, start + length)]
+        if self.move:
+            return bc0_check.windows(self, stimulus)
         if self.loss:
             return [[a for a in stimulus if a < self.loss[0]], [a for a in stimulus if a >= sum(self.loss)]]
         bounds = [(-1, None)]
@@ -500,9 +507,13 @@ def fault_file(case, directory):
         kind, link, place, bit = item.split(":")
         wrap_index, offset = place.split("+")
         absolute = case.wrap(int(wrap_index)) + int(offset)
-        if kind == "fc" and (absolute % 997 == 500 or l1a_at(absolute)
-                             or case.board_crossing(absolute) == 0 or absolute in case.resyncs):
+        if kind in ("fc", "bc0") and (absolute % 997 == 500 or l1a_at(absolute)
+                                      or case.board_crossing(absolute) == 0 or absolute in case.resyncs):
             raise SystemExit(f"{case.name}: planted fast-command fault on a command word at {absolute}")
+        # An off-time BC0 is a valid command word, so it may fall in a block
+        if kind == "bc0":
+            lines += [f"fc {int(link)} {absolute} {flag}" for flag in bc0_check.BC0_BITS]
+            continue
         if case.line_of(absolute) is not None:
             raise SystemExit(f"{case.name}: planted link fault inside a stimulus block at {absolute}")
         lines.append(f"{kind} {int(link)} {absolute} {int(bit)}")
@@ -683,7 +694,8 @@ def check_run(case, run, expected_dir, checks):
     bit_ps = crossing_ps / BITS_PER_CROSSING
 
     def crossing_time(absolute):
-        return math.floor((run.number("start_centi") + absolute * run.number("crossing_centi") + 50) / 100)
+        return math.floor((run.number("start_centi") + absolute * run.number("crossing_centi")
+                           + time_shift(case, run, absolute) + 50) / 100)
 
     def absolute_of(time_ps, board_crossing, lag):
         """Absolute crossing with this board number whose nominal time is about lag crossings before."""
@@ -714,6 +726,11 @@ def check_run(case, run, expected_dir, checks):
         loss_start = crossing_time(case.loss[0])
         loss_fall = [t for t in valid_fall if loss_start < t <= loss_start + clockloss_check.DETECTION_PS][:1]
         loss_rise = [t for t in valid_rise if t > crossing_time(sum(case.loss))][:1]
+    # A lost multiplier lock clears it with the core reset of PLL_RESET, and
+    # the relock raises it with RUN
+    lock_drop = int(run.parameters.get("lock_drop", ["-1"])[0])
+    if lock_drop >= 0:
+        loss_rise += [t for t in valid_rise if t > crossing_time(lock_drop)][:1]
     unexplained = [t for t in valid_fall if t not in loss_fall and not any(abs(t - u) <= 10_000 for u in timing_fall)]
     unexplained += [t for t in valid_rise[1:] if t not in loss_rise
                     and not any(abs(t - u) <= 10_000 for u in timing_rise)]
@@ -797,8 +814,13 @@ def check_run(case, run, expected_dir, checks):
     eclk_rise = run.number("eclk_rise")
     latencies = []
     wraps_seen = set()
+    shifts = bc0_check.window_shifts(case, len(case.windows()))
     for index, compared in enumerate(case.windows()):
         label = "after reset" if index == 0 else "after the clock's return" if case.loss else f"after resync {index}"
+        # While an off-time BC0 holds the counter back, frames leave later by its lag
+        shift = shifts[index]
+        if case.move:
+            label = bc0_check.LABELS[index]
 
         def expected_frame(absolute):
             line = case.line_of(absolute)
@@ -817,7 +839,7 @@ def check_run(case, run, expected_dir, checks):
         ranked = sorted(score, key=score.get, reverse=True)
         found = bool(probe) and score[ranked[0]] >= 0.9 * len(probe) and score[ranked[1]] < 0.5 * len(probe)
         lags = [ranked[0]] if found else []
-        lag = ranked[0] if found else NOMINAL_LATENCY
+        lag = ranked[0] if found else NOMINAL_LATENCY + shift
         checks.check(found, f"{label}: output frames found at one latency",
                      f"{score[ranked[0]]} of {len(probe)} at {ranked[0]} crossings, next {score[ranked[1]]}")
         label_score = {value: sum(frame_at.get(a + value, (0, None))[1] is not None
@@ -887,21 +909,25 @@ def check_run(case, run, expected_dir, checks):
         if times and found:
             latency = sorted(times)[len(times) // 2]
             arrival = crossing_time(compared[0]) + tap_delay
-            capture = (eclk_rise - arrival) % bit_ps or bit_ps
-            excess = latency - NOMINAL_LATENCY * BITS_PER_CROSSING * bit_ps
+            # The edge clock is taken at the end, on the returned time base,
+            # so a window before the loss takes it back by the shift
+            moved = time_shift(case, run, sum(case.loss)) - time_shift(case, run, 0) if case.loss else 0
+            edge = eclk_rise - (moved / 100 if case.loss and compared[0] < case.loss[0] else 0)
+            capture = (edge - arrival) % bit_ps or bit_ps
+            excess = latency - (NOMINAL_LATENCY + shift) * BITS_PER_CROSSING * bit_ps
             spread = max(times) - min(times)
-            latencies.append(latency)
+            latencies.append(latency - shift * crossing_ps)
             checks.note(f"{label}: latency {latency} ps = {latency / bit_ps:.3f} bit periods = "
                   f"{latency / crossing_ps:.4f} crossings ({excess / bit_ps:+.3f} bit periods against 384); "
                   f"input cell delay {tap_delay + capture:.0f} ps (DELAYF {tap_delay} ps, capture wait {capture:.0f} ps); "
                   f"RELEASE {run.number('release')}, LAUNCH_CYCLES {run.number('launch_cycles')}, "
                   f"fc_slot {run.number('fc_slot')}")
             checks.check(-3 <= excess <= tap_delay + capture + 3 and spread <= 2,
-                         f"{label}: pin-to-pin latency is 32 crossings plus the input cell delay",
-                         f"{excess / bit_ps:+.3f} bit periods, spread {spread} ps")
+                         f"{label}: pin-to-pin latency is {NOMINAL_LATENCY + shift} crossings plus the input "
+                         f"cell delay", f"{excess / bit_ps:+.3f} bit periods, spread {spread} ps")
         else:
-            checks.check(False, f"{label}: pin-to-pin latency is 32 crossings plus the input cell delay",
-                         "no frame matched")
+            checks.check(False, f"{label}: pin-to-pin latency is {NOMINAL_LATENCY + shift} crossings plus the "
+                         f"input cell delay", "no frame matched")
 
     checks.check(len(latencies) == len(case.windows()) and max(latencies) - min(latencies) <= 2,
                  "latency identical after reset and after every resync",
@@ -917,6 +943,7 @@ def check_run(case, run, expected_dir, checks):
     if case.host:
         check_host(case, run, expected_dir, checks, crossing_time)
     check_models(run, checks)
+    reset_pulse_check.check_pulses(run, checks)
     if case.loss:
         log = EthLog(run.path, case.host_log)
         clockloss_check.check_clockloss(case, run, log, checks, crossing_time, frame_fields)
@@ -925,23 +952,38 @@ def check_run(case, run, expected_dir, checks):
     return checks
 
 
+def time_shift(case, run, absolute):
+    """Shift in 0.01 ps of the fast-command word of absolute crossing A at
+    the pins: the senders' lag behind the clock, and the time base's shift
+    from the clock's return on."""
+    shift = int(run.parameters.get("shift_centi", ["0"])[0])
+    lag = int(run.parameters.get("link_shift_centi", ["0"])[0])
+    return lag + (shift if case.loss and absolute >= sum(case.loss) else 0)
+
+
 class BoardTiming:
     """Time base of the board testbench for the validity check: the frame of
-    absolute crossing A leaves 32 crossings after A's start."""
+    absolute crossing A leaves 32 crossings after A's start, later by the
+    lag of an off-time BC0 while it holds the counter back."""
 
     def __init__(self, case, run):
         self.case = case
+        self.run = run
         self.start_centi = run.number("start_centi")
         self.crossing_centi = run.number("crossing_centi")
 
     def time(self, absolute):
-        return math.floor((self.start_centi + absolute * self.crossing_centi + 50) / 100)
+        return math.floor((self.start_centi + absolute * self.crossing_centi
+                           + time_shift(self.case, self.run, absolute) + 50) / 100)
 
     def board_crossing(self, absolute):
         return self.case.board_crossing(absolute)
 
     def frame_crossing(self, t):
-        return round((t * 100 - self.start_centi) / self.crossing_centi) - NOMINAL_LATENCY
+        absolute = round((t * 100 - self.start_centi) / self.crossing_centi) - NOMINAL_LATENCY
+        shift = time_shift(self.case, self.run, absolute)
+        departure = round((t * 100 - self.start_centi - shift) / self.crossing_centi)
+        return departure - NOMINAL_LATENCY - (self.case.move.shift(departure) if self.case.move else 0)
 
 
 def check_valid(case, run, expected_dir, expected_frames, checks):
@@ -1108,7 +1150,9 @@ def fourstate_negatives(run_log, directory, planted):
 
 def check_units(case, run, expected_dir, checks):
     """Readout, spy and flash checks of the host's unit sequences."""
-    lines = Path(run.path).read_text().splitlines() + Path(case.host_log).read_text().splitlines()
+    lines = Path(run.path).read_text().splitlines()
+    if case.host:
+        lines += Path(case.host_log).read_text().splitlines()
     timeline = readout_check.Timeline.from_case(case, crossing_centi=run.number("crossing_centi"),
                                                 start_centi=run.number("start_centi"))
     expected = readout_check.Expected(expected_dir)
@@ -1172,6 +1216,8 @@ def status_expectations(case):
     for item in (case.faults or "").split():
         kind, link, _, bit = item.split(":")
         link, bit = int(link), int(bit)
+        if kind == "bc0":
+            continue
         if kind == "link":
             address = 0x0001_0100 + 4 * link + 2
             value, _ = expected.get(address, (0, 0))
@@ -1339,7 +1385,7 @@ def negative_cases(case, run_log, stimulus, directory):
         ("frames after the resync or the clock's return one bit period later (two bit periods, all frames, "
          "without either)",
          later, later_target),
-    ]:
+    ] + reset_pulse_check.negatives():
         result = edited(edit)
         caught = [failed for failed in result.failed() if target in failed]
         placed = planted_valid or edit not in (bad_clock, bad_frame)
@@ -1369,9 +1415,10 @@ def changed_line(stimulus):
 
 def host_negatives(case, run_log, stimulus, shown):
     """Planted faults of the expectations that only the Ethernet checks see."""
-    if case.faults:
+    planted = [item for item in (case.faults or "").split() if not item.startswith("bc0:")]
+    if planted:
         saved = case.faults
-        case.faults = saved + " " + saved.split()[0]
+        case.faults = saved + " " + planted[0]
         result = check_run(case, Run(run_log), stimulus, Checks(quiet=True))
         case.faults = saved
         target = "every answer equals the reference's"
