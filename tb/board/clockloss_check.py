@@ -14,7 +14,7 @@ from board_reference import region                              # noqa: E402
 from proto.datagram import Opcode, Status, decode_request, decode_response  # noqa: E402
 
 # Controller states of clock_control
-PLL_RESET, WAIT_BC0, RUN, FALLBACK, SWITCH = 1, 7, 8, 9, 10
+START, PLL_RESET, PLL_LOCK, ECLK_OFF, DIV_RESET, ECLK_ON, ALIGN, WAIT_BC0, RUN, FALLBACK, SWITCH = range(11)
 STATE_NAMES = {0: "START", 1: "PLL_RESET", 2: "PLL_LOCK", 3: "ECLK_OFF", 4: "DIV_RESET", 5: "ECLK_ON",
                6: "ALIGN", 7: "WAIT_BC0", 8: "RUN", 9: "FALLBACK", 10: "SWITCH"}
 RELOCK_PATTERN = re.compile(r"^9 10 1 2 3 4 5 (6 7 )+8$")
@@ -113,11 +113,25 @@ def paired(exchange):
 # ============================================================================
 # Timeline
 # ============================================================================
+def controller_states(events):
+    """(time, state) at every change of the probed controller state."""
+    return [(t, int(value)) for t, kind, value in events if kind == "state" and value.isdigit()]
+
+
+def state_at(states, time):
+    current = None
+    for t, value in states:
+        if t > time:
+            break
+        current = value
+    return current
+
+
 class Timeline:
     def __init__(self, case, run, crossing_time):
         self.loss_start = crossing_time(case.loss[0])
         self.loss_end = crossing_time(sum(case.loss))
-        self.states = [(t, int(value)) for t, kind, value in run.events if kind == "state" and value.isdigit()]
+        self.states = controller_states(run.events)
         after = [(t, value) for t, value in self.states if t > self.loss_start]
         self.sequence = [value for _, value in after]
         self.fallback = next((t for t, value in after if value == FALLBACK), None)
@@ -127,12 +141,7 @@ class Timeline:
         self.entries = after
 
     def state_at(self, time):
-        current = None
-        for t, value in self.states:
-            if t > time:
-                break
-            current = value
-        return current
+        return state_at(self.states, time)
 
     def states_between(self, first, last):
         return {value for t, value in self.states if first < t <= last} | {self.state_at(first)}

@@ -27,8 +27,8 @@ from pathlib import Path
 
 REPOSITORY = Path(__file__).resolve().parents[2]
 
-# Controller states of clock_control
-PLL_RESET, PLL_LOCK, ECLK_OFF, DIV_RESET, ECLK_ON, RUN, FALLBACK, SWITCH = 1, 2, 3, 4, 5, 8, 9, 10
+from clockloss_check import (PLL_RESET, PLL_LOCK, ECLK_OFF, DIV_RESET, ECLK_ON, RUN,  # noqa: E402
+                             FALLBACK, SWITCH, controller_states)
 STOPPED = {PLL_RESET, PLL_LOCK, ECLK_OFF, DIV_RESET, ECLK_ON, SWITCH}
 
 BITS_PER_CROSSING = 12
@@ -92,7 +92,7 @@ class Park:
 
 def switch_stops(run):
     """(entry into SWITCH, end of the stop that follows) for every entry."""
-    states = [(t, int(value)) for t, kind, value in run.events if kind == "state" and value.isdigit()]
+    states = controller_states(run.events)
     stops = []
     for index, (t, state) in enumerate(states):
         if state != SWITCH:
@@ -109,7 +109,7 @@ def check_lock_drop(run, checks):
     if lock_drop < 0:
         return
     dropped = (run.number("start_centi") + lock_drop * run.number("crossing_centi")) / 100
-    states = [(t, int(value)) for t, kind, value in run.events if kind == "state" and value.isdigit()]
+    states = controller_states(run.events)
     before = [state for t, state in states if t <= dropped]
     after = [state for t, state in states if t > dropped]
     expected = [PLL_RESET, PLL_LOCK, ECLK_OFF, DIV_RESET, ECLK_ON, FALLBACK, SWITCH, PLL_RESET]

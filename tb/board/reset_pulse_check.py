@@ -2,6 +2,8 @@
 # reset_pulse_check.py  Multiplier reset pulse at every entry into PLL_RESET
 # ============================================================================
 
+from clockloss_check import START, PLL_RESET, STATE_NAMES, controller_states
+
 OSC_PS = 40_000
 RESET_CYCLES = 26
 PULSE_PS = RESET_CYCLES * OSC_PS
@@ -9,10 +11,6 @@ PULSE_PS = RESET_CYCLES * OSC_PS
 # The state and the pin move on the same oscillator edge
 EDGE_PS = 1_000
 
-# Controller states of clock_control
-START, PLL_RESET = 0, 1
-STATE_NAMES = {0: "START", 1: "PLL_RESET", 2: "PLL_LOCK", 3: "ECLK_OFF", 4: "DIV_RESET", 5: "ECLK_ON",
-               6: "ALIGN", 7: "WAIT_BC0", 8: "RUN", 9: "FALLBACK", 10: "SWITCH"}
 
 
 # ============================================================================
@@ -20,7 +18,7 @@ STATE_NAMES = {0: "START", 1: "PLL_RESET", 2: "PLL_LOCK", 3: "ECLK_OFF", 4: "DIV
 # ============================================================================
 def entries(events):
     """Every entry into PLL_RESET: (time, state before, time it left)."""
-    states = [(t, int(value)) for t, kind, value in events if kind == "state" and value.isdigit()]
+    states = controller_states(events)
     found = []
     for index, (t, value) in enumerate(states):
         if value != PLL_RESET:

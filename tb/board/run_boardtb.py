@@ -1004,7 +1004,7 @@ def check_clock(run, checks, crossing_ps):
     """Forwarded clock periods, high pulses and words from the first edge on.
     The controller's stops and every host core reset are left out; a host
     core reset stops the lanes at once, so it may cut the last pulse."""
-    states = [(t, int(level)) for t, kind, level in run.events if kind == "state" and level.isdigit()]
+    states = clockloss_check.controller_states(run.events)
     windows = relock_check.windows_from_states(states)
     for t, kind, level in run.events:
         if kind == "rst_core" and level == "1" and not any(a <= t <= b for a, b, _ in windows):

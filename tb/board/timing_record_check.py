@@ -2,6 +2,8 @@
 # timing_record_check.py  Commissioning eye of the fast-command link
 # ============================================================================
 
+from clockloss_check import RUN, FALLBACK, SWITCH, controller_states, state_at
+
 TIMING_RECORD = 0x0001_0160
 LABEL = "timing_record"
 
@@ -9,8 +11,6 @@ LABEL = "timing_record"
 FIELDS = 0x00FF_7F7F
 MIN_EYE_TAPS = 52
 
-# Controller states of clock_control
-RUN, FALLBACK, SWITCH = 8, 9, 10
 
 
 # ============================================================================
@@ -66,7 +66,7 @@ class Alignments:
     the record after it."""
 
     def __init__(self, events):
-        self.states = [(t, int(value)) for t, kind, value in events if kind == "state" and value.isdigit()]
+        self.states = controller_states(events)
         self.aligned = [t for t, kind, value in events if kind == "fc_aligned" and value == "1"]
         self.commissioned = self.aligned[0] if self.aligned else None
         start = self.commissioned if self.commissioned is not None else float("inf")
@@ -89,7 +89,7 @@ class Alignments:
         # receiver has aligned again.
         core = [(t, value) for t, kind, value in events if kind == "rst_core"]
         for t, value in core:
-            if value == "1" and t > start and self.state_at(t) in (RUN, FALLBACK):
+            if value == "1" and t > start and state_at(self.states, t) in (RUN, FALLBACK):
                 end = next((u for u, level in core if u > t and level == "0"), None)
                 again = next((u for u in self.aligned if end is not None and u > end), None)
                 later.append((again if again is not None else float("inf"), "after a host core reset", None))
@@ -100,14 +100,6 @@ class Alignments:
         for index, (t, name, leave) in enumerate(later):
             following = later[index + 1][0] if index + 1 < len(later) else float("inf")
             self.spans.append((t, min(following, leave if leave is not None else float("inf")), name))
-
-    def state_at(self, time):
-        current = None
-        for t, value in self.states:
-            if t > time:
-                break
-            current = value
-        return current
 
     def follows_switch(self, time):
         """SWITCH came after the last RUN before time."""
