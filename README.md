@@ -159,8 +159,8 @@ Met:
 - Design review of the alignment change (rows A1 to A4) and of its design (B1 to B13), and the faults
   found at the pins (P1 to P6), each with its fix and covering run (`doc/design_review.rst`, sections 5
   to 7).
-- CI from a clean checkout with an empty HOME: all 47 groups passed in 25 minutes 6 seconds (a7ad224,
-  whose later commits change this README only).
+- CI from a clean checkout with an empty HOME: all 47 groups passed in 21 minutes 30 seconds (1f72783,
+  whose later commit changes this README only).
 
 Open: every item of the known issues below.
 
@@ -236,8 +236,8 @@ Open: every item of the known issues below.
     CI. The address-write checks place a write from the pins, so a frame that starts between the write's
     execution and its answer may carry either address, and the MAC byte-mix check failed only on edited
     logs. The first timing-record read is placed by time in FALLBACK.
-13. CI takes 25 minutes 6 seconds (a7ad224), against an aim of twenty; the four-state run alone takes
-    about 13 minutes, and the planted faults 12 minutes.
+13. CI takes 21 minutes 30 seconds (1f72783), against an aim of twenty; the four-state run alone takes
+    about 13 minutes, and the planted faults 11 minutes.
 14. Planted faults: row 16 of `tests/mutants/table.csv`, which keeps the error count of a link's
     acquisition in `link_scan.v` from being cleared every 256 words, is caught by the acquisition run
     of `make link-smoke` (d1103bc): link 0 acquires from the orbit wrap for 3,227 words with 12 spread
