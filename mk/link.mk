@@ -12,7 +12,7 @@ LINK_SEED    ?= 1
 LINK_CELLS    = $$(yosys-config --datdir)/ecp5/cells_bb.v
 LINK_VERILATE = verilator --lint-only -Wall --top-module link_top rtl/link/link_lint.vlt $(LINK_CELLS)
 
-.PHONY: link-lint link-smoke link-faults link-area link-synth link-ooc link-scenarios link-window link-relock \
+.PHONY: link-lint link-smoke link-faults link-area link-synth link-ooc link-ooc-seeds link-scenarios link-window link-relock \
         link-acquire-labels
 
 TEST_TARGETS += link-lint link-smoke
@@ -158,16 +158,28 @@ link-synth:
 	grep -A40 "=== link_top ===" $(LINK_BUILD)/synth.log | grep -E "LUT4|CCU2C|TRELLIS_FF|DPR16X4|PFUMX|L6MUX21"
 
 # Fabric timing with register stand-ins for the pin cells, clocks at their
-# frequencies; the log lists the maximum frequency of each clock. Choose the
-# placement seed with LINK_SEED.
+# frequencies. Each clock must reach a third over its frequency (160.32 MHz)
+# and meet hold. Choose the placement seed with LINK_SEED, or time seeds 1, 2
+# and 3 side by side with link-ooc-seeds.
 $(LINK_BUILD)/link_ooc.json: $(LINK_RTL) rtl/link/ooc/link_phy_stub.v
 	mkdir -p $(LINK_BUILD)
 	yosys -q -l $(LINK_BUILD)/ooc_synth.log \
 	    -p "read_verilog $(filter-out rtl/link/link_phy.v,$(LINK_RTL)) rtl/link/ooc/link_phy_stub.v; \
 	        synth_ecp5 -top link_top -json $@" > /dev/null
 
+LINK_MARGIN := 0.33333
+
 link-ooc: $(LINK_BUILD)/link_ooc.json
 	nextpnr-ecp5 --85k --package CABGA756 --speed 8 --out-of-context --placer static \
 	    --json $(LINK_BUILD)/link_ooc.json --pre-pack rtl/link/link_clocks.py \
-	    --log $(LINK_BUILD)/ooc_seed$(LINK_SEED).log --seed $(LINK_SEED)
+	    --log $(LINK_BUILD)/ooc_seed$(LINK_SEED).log --report $(LINK_BUILD)/ooc_seed$(LINK_SEED).json \
+	    --seed $(LINK_SEED) > /dev/null 2>&1
 	grep -E "Max frequency for clock" $(LINK_BUILD)/ooc_seed$(LINK_SEED).log | tail -2
+	$(PYTHON) flow/check_timing.py $(LINK_BUILD)/ooc_seed$(LINK_SEED).json --log $(LINK_BUILD)/ooc_seed$(LINK_SEED).log \
+	    --clocks rtl/link/ooc/clocks.csv --margin $(LINK_MARGIN)
+
+link-ooc-seeds: $(LINK_BUILD)/link_ooc.json
+	$(MAKE) --no-print-directory -k -j3 link-ooc-seed-1 link-ooc-seed-2 link-ooc-seed-3
+
+link-ooc-seed-%: $(LINK_BUILD)/link_ooc.json
+	$(MAKE) --no-print-directory link-ooc LINK_SEED=$*

@@ -120,6 +120,13 @@ timing-test:
 	@grep -q "Fmax 101.50 MHz below" $(HOLD_CASE)/bad_report.log || { cat $(HOLD_CASE)/bad_report.log; exit 1; }
 	@grep -q "Ethernet: constrained at 12.00 MHz" $(HOLD_CASE)/bad_report.log || { cat $(HOLD_CASE)/bad_report.log; exit 1; }
 	@echo "timing-test: bad report rejected as expected"
+	@if $(PYTHON) flow/check_timing.py tests/cases/timing/link_ooc_short.json --log tests/cases/timing/route_tail.txt \
+	  --clocks rtl/link/ooc/clocks.csv --margin $(LINK_MARGIN) > $(HOLD_CASE)/link_ooc_short.log; then \
+	  echo "timing-test: link receivers 0.1 MHz short of their margin accepted"; exit 1; fi
+	@grep -q "core: Fmax 160.20 MHz below 160.32 MHz" $(HOLD_CASE)/link_ooc_short.log || { cat $(HOLD_CASE)/link_ooc_short.log; exit 1; }
+	$(PYTHON) flow/check_timing.py tests/cases/timing/link_ooc_met.json --log tests/cases/timing/route_tail.txt \
+	  --clocks rtl/link/ooc/clocks.csv --margin $(LINK_MARGIN) > $(HOLD_CASE)/link_ooc_met.log
+	@echo "timing-test: link receivers short of their margin rejected, at it accepted"
 	yosys -q -p "read_verilog -DCLEAN tests/cases/timing/hold_violation.v; synth_ecp5 -top hold_violation -json $(HOLD_CASE)/clean.json"
 	$(NEXTPNR) --json $(HOLD_CASE)/clean.json --lpf tests/cases/timing/hold_violation.lpf --log $(HOLD_CASE)/clean.log \
 	  --report $(HOLD_CASE)/clean_report.json --detailed-timing-report --write $(HOLD_CASE)/clean_routed.json > /dev/null 2>&1

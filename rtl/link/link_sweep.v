@@ -226,7 +226,12 @@ module link_sweep #(
     end
 
     // The verdict is read in the cycle in which the test ends, because the
-    // rings turn on
+    // rings turn on. It is selected by a copy of the rotation kept beside the
+    // checkers, since the rotation itself goes to every lane of the side.
+    (* keep *) reg [3:0] confirm_rotation;
+
+    initial confirm_rotation = 4'd0;
+
     reg         full_length;
     wire        test_end = full_length | all_failed;
 
@@ -355,7 +360,7 @@ module link_sweep #(
                 test_count <= test_count + 8'd1;
                 if (test_end & ~walking) begin
                     if (confirm) begin
-                        if (~all_failed & verdict[rotation]) begin
+                        if (~all_failed & verdict[confirm_rotation]) begin
                             aligned <= 1'b1;
                             state   <= LOCKED;
                         end else begin
@@ -386,6 +391,7 @@ module link_sweep #(
                     end else begin
                         target   <= eye_start + (half << TAP_SHIFT);
                         rotation <= eye_rotation;
+                        confirm_rotation <= eye_rotation;
                         confirm  <= 1'b1;
                         state    <= MOVE;
                     end

@@ -16,7 +16,6 @@ module link_timing (
     input  wire [1:0]  fc_offset,
     input  wire        counter_clear,
     output reg  [1:0]  phase,
-    output wire [1:0]  phase_next,
     output reg  [11:0] bx,
     output reg         timing_valid,
     output wire        l1a,
@@ -42,10 +41,15 @@ module link_timing (
     reg [3:0] pending;
     reg [3:0] command;
 
+    // The last phase is registered from the next phase's terms, because
+    // the counters, the offsets and the command outputs all load in it
+    reg       last_phase;
+
     initial begin
         pending = 4'd0;
         command = 4'd0;
         phase         = 2'd0;
+        last_phase    = 1'b0;
         bx            = 12'd0;
         timing_valid  = 1'b0;
         cmd_crossing  = 12'd0;
@@ -58,7 +62,6 @@ module link_timing (
         fc_slot       = 2'd0;
     end
 
-    wire last_phase = (phase == 2'd2);
     wire locked_word = fc_aligned & fc_strobe;
     wire start_orbit = fc_aligned & pending[BC0_BIT];
     wire stop_timing = fc_aligned & pending[RESYNC_BIT];
@@ -69,13 +72,14 @@ module link_timing (
     endfunction
 
     // Phase follows the word boundary of the fast-command link
-    assign phase_next = locked_word ? ((fc_offset == 2'd0) ? 2'd0 : 2'd1) :
-                        last_phase  ? 2'd0 : phase + 2'd1;
+    wire [1:0] phase_next = locked_word ? ((fc_offset == 2'd0) ? 2'd0 : 2'd1) :
+                            last_phase  ? 2'd0 : phase + 2'd1;
 
     // The slot moves in the cycle that the phase takes the new boundary, so
     // a realignment is one move of the output word boundary, never two
     always @(posedge clk) begin
-        phase <= phase_next;
+        phase      <= phase_next;
+        last_phase <= ~locked_word & (phase == 2'd1);
         if (locked_word)
             fc_slot <= 2'd0 - fc_offset;
     end

@@ -44,7 +44,7 @@ module link_top #(
     output wire [287:0] xb_words,
     output reg  [11:0]  xb_bx,
     output reg          xb_valid,
-    output reg          xb_good,
+    output wire         xb_good,
     output wire [23:0]  xb_link_ok,
 
     // Link states
@@ -82,7 +82,6 @@ module link_top #(
     initial begin
         xb_bx               = 12'd0;
         xb_valid            = 1'b0;
-        xb_good             = 1'b0;
         links_ready         = 1'b0;
         link_wanted         = {24{1'b1}};
         host_offset_refused = 1'b0;
@@ -116,7 +115,6 @@ module link_top #(
     wire [17:0] run_offset;
     wire [17:0] read_target;
     wire        counter_moved;
-    wire [1:0]  phase_next;
     wire        fc_strobe;
     wire        fc_good;
     wire [3:0]  fc_flags;
@@ -184,7 +182,6 @@ module link_top #(
         .fc_offset     (fc_offset),
         .counter_clear (host_clear),
         .phase         (phase),
-        .phase_next    (phase_next),
         .bx            (bx),
         .timing_valid  (timing_valid),
         .l1a           (l1a),
@@ -535,11 +532,16 @@ module link_top #(
         end
 
         for (i = 0; i < 24; i = i + 1) begin : buffer
-            // A phase copy per buffer, because the phase enables every slot
+            // A phase copy per buffer, because the phase enables every slot.
+            // The copy counts on from the registered phase, so it misses a
+            // move of the word boundary for one cycle. Moves come only with a
+            // new alignment of the fast-command link, while timing_valid and
+            // every buffer's read enable are low, and the board testbench
+            // checks that in every cycle.
             (* keep *) reg [1:0] buffer_phase;
 
             (* keep *) always @(posedge clk)
-                buffer_phase <= phase_next;
+                buffer_phase <= (phase == 2'd2) ? 2'd0 : phase + 2'd1;
 
             link_xbuf store (
                 .clk            (clk),
@@ -607,7 +609,6 @@ module link_top #(
     localparam TICK_BITS = $clog2(HOLDOFF / 8);
 
     reg [TICK_BITS-1:0] holdoff_prescale;
-    wire                holdoff_tick = (holdoff_prescale == {TICK_BITS{1'b1}});
     reg [23:0]          out_long;
 
     initial begin
@@ -615,8 +616,16 @@ module link_top #(
         out_long         = 24'd0;
     end
 
-    always @(posedge clk)
+    // The tick is registered one count ahead, so the 24 counters take it
+    // straight from a flip-flop
+    reg holdoff_tick;
+
+    initial holdoff_tick = 1'b0;
+
+    always @(posedge clk) begin
         holdoff_prescale <= holdoff_prescale + 1'b1;
+        holdoff_tick     <= (holdoff_prescale == {TICK_BITS{1'b1}} - 1'b1);
+    end
 
     generate
         for (i = 0; i < 24; i = i + 1) begin : holdoff
@@ -698,18 +707,28 @@ module link_top #(
 
     // Crossing read: number, timing and the good bit, all registered with
     // the words at phase 2. The buffers register their hit a cycle ahead, so
-    // the 24 inputs of the good bit come straight from flip-flops.
+    // the 24 inputs of the good bit come straight from flip-flops. The good
+    // bit is registered in four parts of six links, near their buffers, and
+    // the parts are combined at the output.
+    reg [3:0] good_part;
+    integer   p;
+
+    initial good_part = 4'd0;
+
     always @(posedge clk) begin
         if (rst) begin
-            xb_bx    <= 12'd0;
-            xb_valid <= 1'b0;
-            xb_good  <= 1'b0;
+            xb_bx     <= 12'd0;
+            xb_valid  <= 1'b0;
+            good_part <= 4'd0;
         end else if (phase == 2'd2) begin
             xb_bx    <= read_crossing;
             xb_valid <= timing_valid;
-            xb_good  <= timing_valid & run_level & (&(ok_ahead | link_dead));
+            for (p = 0; p < 4; p = p + 1)
+                good_part[p] <= timing_valid & run_level & (&(ok_ahead[6*p +: 6] | link_dead[6*p +: 6]));
         end
     end
+
+    assign xb_good = &good_part;
 
     // Right-side record of the queried link, registered each cycle; the
     // handshake samples it at least two cycles after the index settles

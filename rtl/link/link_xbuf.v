@@ -56,15 +56,40 @@ module link_xbuf (
         enabled       = 1'b0;
     end
 
+    // Local copies of the timing unit's offsets, targets and drops, one
+    // cycle late. The offsets move only where no word within the arrival
+    // window reads them, or at a moved counter, whose drop comes with them.
+    // The drop of a moved counter therefore arrives in the second cycle of
+    // a crossing, and the service it ends is also taken out of the hit
+    // registered ahead in that cycle.
+    (* keep *) reg [17:0] offset_copy;
+    (* keep *) reg [17:0] target_copy;
+    (* keep *) reg        moved;
+    (* keep *) reg        drop;
+
+    initial begin
+        offset_copy = 18'd0;
+        target_copy = 18'd0;
+        moved       = 1'b0;
+        drop        = 1'b0;
+    end
+
+    (* keep *) always @(posedge clk) begin
+        offset_copy <= run_offset;
+        target_copy <= read_target;
+        moved       <= counter_moved;
+        drop        <= counter_moved | offset_changed;
+    end
+
     // Running index of the word: N bits 5 to 0 plus the offset of the
     // running count for N's orbit, picked by N bits 11 and 10
     reg  [5:0] word_offset;
 
     always @*
         case (in_nominal[7:6])
-            2'b00:   word_offset = run_offset[5:0];
-            2'b11:   word_offset = run_offset[17:12];
-            default: word_offset = run_offset[11:6];
+            2'b00:   word_offset = offset_copy[5:0];
+            2'b11:   word_offset = offset_copy[17:12];
+            default: word_offset = offset_copy[11:6];
         endcase
 
     wire [5:0] in_index = in_nominal[5:0] + word_offset;
@@ -75,9 +100,9 @@ module link_xbuf (
 
     always @*
         case (in_nominal[7:6])
-            2'b00:   word_target = read_target[5:0];
-            2'b11:   word_target = read_target[17:12];
-            default: word_target = read_target[11:6];
+            2'b00:   word_target = target_copy[5:0];
+            2'b11:   word_target = target_copy[17:12];
+            default: word_target = target_copy[11:6];
         endcase
 
     always @(posedge clk)
@@ -88,27 +113,39 @@ module link_xbuf (
     // whose tag could match. The service level moves only at the end of a
     // crossing, so it holds through the read. A buffer that loses a word then
     // still presents the words of one more crossing, which were all written
-    // after the last sixteen without a gap. A moved crossing counter ends
-    // the service in the first cycle of a crossing, before the read.
-    always @(posedge clk) begin
-        if (rst | offset_changed | counter_moved | (quiet == 3'd7) & ~in_strobe)
-            fresh <= 5'd0;
-        else if (in_strobe & (fresh != 5'd16))
-            fresh <= fresh + 5'd1;
-    end
+    // after the last sixteen without a gap. A word written with the drop
+    // counts, because its index already takes the new offsets. A moved
+    // crossing counter ends the service before the read of its crossing.
+    // The gap of eight cycles without a word is registered, so the word
+    // strobe from the right-side FIFO never reaches the counter's reset.
+    // A gap clears the count as a drop does, one cycle after the last quiet
+    // cycle, and the service level ignores the count in that cycle.
+    reg gap;
 
-    always @(posedge clk)
-        if (rst | counter_moved)
-            in_service <= 1'b0;
-        else if (phase == 2'd2)
-            in_service <= (fresh == 5'd16);
+    initial gap = 1'b0;
 
     always @(posedge clk) begin
         if (rst | in_strobe)
             quiet <= 3'd0;
         else if (quiet != 3'd7)
             quiet <= quiet + 3'd1;
+        gap <= (quiet == 3'd7) & ~in_strobe;
     end
+
+    always @(posedge clk) begin
+        if (rst)
+            fresh <= 5'd0;
+        else if (drop | gap)
+            fresh <= {4'd0, in_strobe};
+        else if (in_strobe & (fresh != 5'd16))
+            fresh <= fresh + 5'd1;
+    end
+
+    always @(posedge clk)
+        if (rst | moved)
+            in_service <= 1'b0;
+        else if (phase == 2'd2)
+            in_service <= (fresh == 5'd16) & ~drop & ~gap;
 
     // Arrival stamp of the latest word
     always @(posedge clk)
@@ -116,7 +153,7 @@ module link_xbuf (
             arrival_stamp <= {bx_run, phase, in_offset, in_index};
 
     // Read for presentation at the next phase 0. The slot number is copied at
-    // the end of phase 0, so the read address is local and settled by phase 2.
+    // the end of phase 0, so the read address is local and settled by phase 1.
     // Out of service the copy follows every cycle, which changes nothing but
     // keeps synthesis from merging the copies of the 24 buffers into one.
     always @(posedge clk)
@@ -126,24 +163,32 @@ module link_xbuf (
         end
 
     wire [13:0] entry = slots[slot[3:0]];
-    wire        match = in_service & enabled & (entry[13:12] == slot[5:4]);
-    wire        hit   = match & ~late;
 
-    // The same hit one cycle ahead, from registers loaded at phase 1, for the
-    // crossing's good bit. Slot, enable, service and late hold from phase 0
-    // to phase 2, so a write into the slot during phase 1 is the only change
-    // that the read can still see. Both outcomes are registered beside the
-    // write, so the word from the right-side FIFO only meets two compares.
+    // The slot is read in phase 1 and the word presented from registers in
+    // phase 2. Slot, enable, service and late hold from phase 0 to phase 2,
+    // so a write into the slot during phase 1 is the only change that the
+    // read can still see. The kept entry and the word being written are
+    // both registered, with the compare of each, so the word from the
+    // right-side FIFO only meets two compares. The same hit gives the
+    // crossing's good bit.
     wire        enabled_ahead = in_service ? enabled : read_enable;
-    wire        open_ahead    = in_service & enabled_ahead & ~late;
+    wire        open_ahead    = ~rst & in_service & ~moved & enabled_ahead & ~late;
     reg         ahead_write;
     reg         ahead_written;
     reg         ahead_kept;
+    reg         written_valid;
+    reg         kept_valid;
+    reg  [10:0] written_word;
+    reg  [10:0] kept_word;
 
     initial begin
         ahead_write   = 1'b0;
         ahead_written = 1'b0;
         ahead_kept    = 1'b0;
+        written_valid = 1'b0;
+        kept_valid    = 1'b0;
+        written_word  = 11'd0;
+        kept_word     = 11'd0;
     end
 
     always @(posedge clk)
@@ -151,6 +196,10 @@ module link_xbuf (
             ahead_write   <= in_strobe & (in_nominal[3:0] == word_target[3:0]);
             ahead_written <= open_ahead & (in_nominal[5:4] == word_target[5:4]);
             ahead_kept    <= open_ahead & (entry[13:12] == slot[5:4]);
+            written_valid <= open_ahead & (in_nominal[5:4] == word_target[5:4]) & in_word[11];
+            kept_valid    <= open_ahead & (entry[13:12] == slot[5:4]) & entry[11];
+            written_word  <= in_word[10:0];
+            kept_word     <= entry[10:0];
         end
 
     assign ok_ahead = ahead_write ? ahead_written : ahead_kept;
@@ -172,7 +221,7 @@ module link_xbuf (
                     late        <= 1'b0;
                     late_misses <= 2'd0;
                 end else if (enabled & in_service & ~late) begin
-                    if (match)
+                    if (ok_ahead)
                         late_misses <= 2'd0;
                     else if (late_misses == 2'd3)
                         late <= 1'b1;
@@ -188,18 +237,18 @@ module link_xbuf (
             xb_word <= 12'd0;
             xb_ok   <= 1'b0;
         end else if (phase == 2'd2) begin
-            if (hit & entry[11])
-                xb_word <= entry[11:0];
+            if (ahead_write)
+                xb_word <= written_valid ? {1'b1, written_word} : 12'd0;
             else
-                xb_word <= 12'd0;
-            xb_ok <= hit;
+                xb_word <= kept_valid ? {1'b1, kept_word} : 12'd0;
+            xb_ok <= ok_ahead;
         end
     end
 
     always @(posedge clk) begin
         if (rst | counter_clear)
             misses <= 8'd0;
-        else if ((phase == 2'd2) & enabled & in_service & ~hit & (misses != 8'hff))
+        else if ((phase == 2'd2) & enabled & in_service & ~ok_ahead & (misses != 8'hff))
             misses <= misses + 8'd1;
     end
 

@@ -1046,6 +1046,13 @@ def check_models(run, checks):
                       + (f", first at {first / 1e6:.3f} us" if count else "")) if armed else "reset never ended"
             checks.check(armed == 1 and count == 0,
                          f"four-state: no unknown {title} control output from the end of its reset", detail)
+    entry = run.parameters.get("phase_copies")
+    checks.check(entry is not None and len(entry) == 3 and entry[1] == "0",
+                 "crossing buffers' phase copies differ from the timing phase only with timing invalid and "
+                 "the read disabled",
+                 "not logged" if entry is None or len(entry) != 3 else
+                 f"{entry[0]} cycles with a copy differing, {entry[1]} of them with a read possible"
+                 + (f", the first at {int(entry[2]) / 1e6:.3f} us" if entry[1] != "0" else ""))
     for name in ("sram0", "sram1", "flash"):
         entry = run.parameters.get(name)
         checks.check(entry is not None and entry[0] == "0", f"{name} model reports no error",
@@ -1487,7 +1494,14 @@ def unit_negatives(case, run_log, stimulus, shown):
         fields[0] = " ".join(first)
         path.write_text("\n".join(fields))
 
-    variants = [("SRAM model error logged", "model_error", {"run_edit": model_error}, "sram0 model reports no error")]
+    def copy_fault(lines):
+        index = next(i for i, line in enumerate(lines) if line.startswith("P phase_copies "))
+        fields = lines[index].split()
+        lines[index] = " ".join(fields[:2] + [str(int(fields[2]) + 1), "1", "1000000"])
+
+    variants = [("SRAM model error logged", "model_error", {"run_edit": model_error}, "sram0 model reports no error"),
+                ("a phase copy differing while a read is possible", "phase_copy", {"run_edit": copy_fault},
+                 "phase copies differ from the timing phase only")]
     if "readout" in case.units:
         variants.append(("one bit of a readout row", "readout_bit", {"host_edit": readout_bit},
                          "rows: links equals the expected"))

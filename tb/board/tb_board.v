@@ -637,6 +637,34 @@ module tb_board;
         end
     endgenerate
 
+    // Phase copies of the crossing buffers: a copy may differ from the
+    // timing unit's phase only while timing is invalid and the buffer's read
+    // is disabled
+    wire [LINKS-1:0] copy_differs;
+    wire [LINKS-1:0] copy_unsafe;
+    integer          copy_moves  = 0;
+    integer          copy_faults = 0;
+    time             copy_first  = 0;
+
+    generate
+        for (index = 0; index < LINKS; index = index + 1) begin : copy_probe
+            assign copy_differs[index] = dut.links.buffer[index].buffer_phase !== dut.links.timing.phase;
+            assign copy_unsafe[index]  = copy_differs[index] &
+                                         (dut.links.timing.timing_valid !== 1'b0 |
+                                          dut.links.buffer[index].store.enabled !== 1'b0);
+        end
+    endgenerate
+
+    always @(posedge dut.clk_core) begin
+        if (|copy_differs)
+            copy_moves = copy_moves + 1;
+        if (|copy_unsafe) begin
+            if (copy_faults == 0)
+                copy_first = $time;
+            copy_faults = copy_faults + 1;
+        end
+    end
+
     // Phase of the left edge clock, for the latency breakdown, taken once at
     // the end to keep a 240 MHz trigger out of the simulation
     time eclk_rise = 0;
@@ -1073,6 +1101,7 @@ module tb_board;
         $fdisplay(log, "P frames %0d", frames_received);
 `ifndef NETLIST
         $fdisplay(log, "P eclk_rise %0d", eclk_rise);
+        $fdisplay(log, "P phase_copies %0d %0d %0d", copy_moves, copy_faults, copy_first);
         $fdisplay(log, "P sweeps_failed %0d %0d", dut.links.sweeps_failed[7:0], dut.links.sweeps_failed[15:8]);
         for (link = 0; link < LINKS; link = link + 1)
             $fdisplay(log, "P lane%0d %h", link, lane_status[link]);
