@@ -560,8 +560,11 @@ only by the word 16 crossings later, across the orbit wrap as well.
 A buffer is in service after sixteen consecutive words without a gap of more than six core cycles,
 and a gap, a core reset, a new D or a BC0 that moves the board crossing counter takes it out of
 service. A moved counter changes the difference, so every buffer drops the words it holds in the
-first cycle of the next crossing, before its read, and is back in service sixteen words later. The service level changes only at the
-end of a crossing, so it holds through every read. Because N is counted from S and never from the
+second cycle of the next crossing, before its read, and is back in service sixteen words later. The
+buffers take the difference, the crossing read and the drop through registers of their own, one
+cycle after the timing unit. The difference changes only at a moved counter or at the orbit wrap,
+where the values that words inside the arrival window use stay the same. The service level changes
+only at the end of a crossing, so it holds through every read. Because N is counted from S and never from the
 arrival time, the presented words do not depend on the link's phase, its tap or the FIFO latency, as
 long as each word arrives inside the arrival window.
 
@@ -583,11 +586,13 @@ A word in xb_words is the received segment word when bit 11 is set and zero othe
 words with an alignment error or a label mismatch, late or missing words and words of links out of
 service or late are all presented as zero, and xb_link_ok tells them apart from a received idle
 word. A crossing with xb_good set therefore holds every word of its links in service, and the
-words of dead links read as zero. Each buffer registers the hit of the coming read at phase 1, once
-for the slot's entry and once for a word written into that slot in the same cycle, with a flag of
-that write, so each of the 24 inputs of xb_good selects between two flip-flops. Slot, enable,
-service and the late flag do not change between phase 1 and phase 2, so that hit equals the hit of
-the read, and the link testbench checks the equality in every crossing.
+words of dead links read as zero. Each buffer reads its slot at phase 1 and registers the entry and
+its hit, and also the word written into that slot in the same cycle with its hit and a flag of that
+write, so the presented word and each of the 24 inputs of xb_good select between two sets of
+flip-flops. Slot, enable, service and the late flag do not change between phase 1 and phase 2, and
+a write in phase 1 is the only change of the slot that a read at phase 2 would still see, so the
+registered read equals it. xb_good is registered in four parts of six links and combined at the
+output.
 
 A link in service whose word misses its slot in four reads in a row is late. Its words are presented
 as zero and it counts as dead (Section 4.2) until a restart of its lane, a new D or a core reset, so
@@ -612,9 +617,10 @@ D should be set to the largest measured arrival offset of the 24 links. Every li
 its nominal crossing or earlier, and t stays below 12 bit periods, inside the window of both sides,
 as long as the arrival offsets of all links lie within 12 crossings of each other.
 
-The crossing buffer stamps every word with the running count of bx and the phase at its write,
-its bit offset and its running index. The measured arrival offset is A = D + (bx - N) - c modulo
-3,564, with bx - N taken from the two running counts, so it holds across the orbit wrap. Here c
+The crossing buffer stamps every word with the running count of the read crossing and the phase
+at its write, its bit offset and its running index. Because bx runs three crossings ahead of the
+read crossing, the measured arrival offset is A = D + (bx - N) - c modulo 3,564, with bx - N taken
+as the stamp's running count plus 3 less the running index, so it holds across the orbit wrap. Here c
 (0 to 3) converts the write time into the crossing of the first bit, together with the bit position
 p (0 to 11) of the first bit in that crossing. On the right side c assumes a FIFO transfer of three
 core cycles, so A and p can be off by up to four bit periods there. A link arriving at its nominal
@@ -628,7 +634,10 @@ cycle whose deserialized group carries the first bit of fast-command word n, in 
 (0 to 3, slot 0 earliest). The output framer places the first bit of an output word in ODDRX2F slot
 k of a phase-0 cycle, so the output frame keeps its bit position relative to the experiment's frame
 after every relock. The phase is set only while the fast-command receiver is aligned and otherwise
-runs freely, so it can jump once when the receiver aligns, while timing_valid is low.
+runs freely, so it can jump once when the receiver aligns, while timing_valid is low. The crossing
+buffers keep copies of the phase that count on from the timing unit's phase, so they follow such a
+jump one cycle late. The board testbench checks in every cycle of every case that a copy differs
+only while timing_valid and the buffer's read enable are low.
 
 The commands of word n are presented as one-cycle pulses at phase 0 of crossing n + 2 with
 cmd_crossing = n. L1A and RUN_BOUNDARY are presented only while timing_valid is set. BC0 sets the

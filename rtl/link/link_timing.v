@@ -25,9 +25,7 @@ module link_timing (
     output reg  [11:0] cmd_crossing,
     output reg  [11:0] read_crossing,
     output reg  [5:0]  read_run,
-    output reg  [5:0]  bx_run,
     output reg  [17:0] run_offset,
-    output reg  [17:0] read_target,
     output reg         counter_moved,
     output reg  [1:0]  fc_slot,
     output reg  [7:0]  bc0_errors
@@ -55,9 +53,7 @@ module link_timing (
         cmd_crossing  = 12'd0;
         read_crossing = 12'd0;
         read_run      = 6'd0;
-        bx_run        = 6'd3;
         run_offset    = 18'd0;
-        read_target   = 18'd0;
         bc0_errors    = 8'd0;
         fc_slot       = 2'd0;
     end
@@ -113,9 +109,9 @@ module link_timing (
         end
     end
 
-    // Running counts of bx and of the read crossing, never restarted, for
-    // the crossing buffers, whose sixteen slots must follow each other
-    // through the orbit wrap. run_offset holds the running count minus the
+    // Running count of the read crossing, never restarted, for the
+    // crossing buffers, whose sixteen slots must follow each other through
+    // the orbit wrap. run_offset holds the running count minus the
     // read crossing, as it is for a word of N bits 11 and 10 equal to 00,
     // 01 or 10, and 11: it grows by 44 (3,564 mod 64) at each wrap, so a
     // word of the next orbit takes 44 more and one of the last orbit 44
@@ -139,29 +135,13 @@ module link_timing (
     wire [11:0] crossing_on = next_crossing(read_crossing);
     /* verilator lint_on UNUSEDSIGNAL */
 
-    // The running count less each offset: the crossing read as a word of
-    // each zone sees it, which the buffers compare with N without an adder
-    function [17:0] targets;
-        input [1:0] zone;
-        input [5:0] crossing_low;
-        begin
-            targets = {(zone == 2'b00) ? crossing_low + 6'd44 : crossing_low,
-                       crossing_low,
-                       zone[1] ? crossing_low - 6'd44 : crossing_low};
-        end
-    endfunction
-
     reg [17:0] offset_on;
     reg [17:0] offset_bc0;
-    reg [17:0] target_on;
-    reg [17:0] target_bc0;
     reg        orbit_end;
 
     initial begin
         offset_on  = 18'd0;
         offset_bc0 = 18'd0;
-        target_on  = 18'd0;
-        target_bc0 = 18'd0;
         orbit_end  = 1'b0;
         counter_moved = 1'b0;
     end
@@ -169,17 +149,13 @@ module link_timing (
     always @(posedge clk) begin
         offset_on  <= offsets(read_run + 6'd1, crossing_on[11:10], crossing_on[5:0]);
         offset_bc0 <= offsets(read_run + 6'd1, LAST_CROSSING[11:10], LAST_CROSSING[5:0]);
-        target_on  <= targets(crossing_on[11:10], crossing_on[5:0]);
-        target_bc0 <= targets(LAST_CROSSING[11:10], LAST_CROSSING[5:0]);
         orbit_end  <= (read_crossing == LAST_CROSSING - 12'd1);
     end
 
     always @(posedge clk)
         if (last_phase) begin
             read_run   <= read_run + 6'd1;
-            bx_run     <= bx_run + 6'd1;
             run_offset  <= start_orbit ? offset_bc0 : offset_on;
-            read_target <= start_orbit ? target_bc0 : target_on;
         end
 
     // A BC0 that moves the counter changes the offset, so the words already

@@ -111,9 +111,7 @@ module link_top #(
         right_phy_rst <= right_rst;
     wire [11:0] read_crossing;
     wire [5:0]  read_run;
-    wire [5:0]  bx_run;
     wire [17:0] run_offset;
-    wire [17:0] read_target;
     wire        counter_moved;
     wire        fc_strobe;
     wire        fc_good;
@@ -191,9 +189,7 @@ module link_top #(
         .cmd_crossing  (cmd_crossing),
         .read_crossing (read_crossing),
         .read_run      (read_run),
-        .bx_run        (bx_run),
         .run_offset    (run_offset),
-        .read_target   (read_target),
         .counter_moved (counter_moved),
         .fc_slot       (fc_slot),
         .bc0_errors    (bc0_errors)
@@ -551,9 +547,9 @@ module link_top #(
                 .counter_moved  (counter_moved),
                 .restart        (host_ok & host_restart[i]),
                 .phase          (buffer_phase),
-                .bx_run         (bx_run),
                 .run_offset     (run_offset),
-                .read_target    (read_target),
+                .read_low       (read_crossing[5:0]),
+                .read_zone      (read_crossing[11:10]),
                 .in_strobe      (xb_strobe[i]),
                 .in_word        (xb_in_word[12*i +: 12]),
                 .in_nominal     (xb_in_nominal[8*i +: 8]),
@@ -862,8 +858,9 @@ module link_top #(
     wire [31:0] rec_counters = record[31:0];
 
     // Arrival offset from the stamp of the latest word: A = D + bx - N - back,
-    // with bx - N from the two running counts of the stamp, so it holds across
-    // the orbit wrap, and back taking bx at the write to the first bit's crossing
+    // with bx - N from the running counts of the stamp, bx's being the read
+    // crossing's plus 3, so it holds across the orbit wrap, and back taking bx
+    // at the write to the first bit's crossing
     // Bit time of the first bit before the write cycle ends, relative to the
     // crossing boundary: 4 * phase - offset - 8 - slot, less the right-side
     // transfer; a table, so the status path holds no carry chain
@@ -993,7 +990,7 @@ module link_top #(
             end
 
             READ_SPLIT: begin
-                slack <= stamp[15:10] - stamp[5:0];
+                slack <= stamp[15:10] + 6'd3 - stamp[5:0];
                 {back, bit_in_crossing} <= arrival_table[{stamp[9:8], stamp[7:6], fc_slot, on_right}];
                 read_state <= READ_SUM;
             end

@@ -15,9 +15,9 @@ module link_xbuf (
     input  wire        counter_moved,
     input  wire        restart,
     input  wire [1:0]  phase,
-    input  wire [5:0]  bx_run,
     input  wire [17:0] run_offset,
-    input  wire [17:0] read_target,
+    input  wire [5:0]  read_low,
+    input  wire [1:0]  read_zone,
     input  wire        in_strobe,
     input  wire [11:0] in_word,
     input  wire [7:0]  in_nominal,
@@ -56,27 +56,30 @@ module link_xbuf (
         enabled       = 1'b0;
     end
 
-    // Local copies of the timing unit's offsets, targets and drops, one
-    // cycle late. The offsets move only where no word within the arrival
+    // Local copies of the timing unit's offsets, read crossing and drops,
+    // one cycle late. The offsets move only where no word within the arrival
     // window reads them, or at a moved counter, whose drop comes with them.
     // The drop of a moved counter therefore arrives in the second cycle of
     // a crossing, and the service it ends is also taken out of the hit
     // registered ahead in that cycle.
     (* keep *) reg [17:0] offset_copy;
-    (* keep *) reg [17:0] target_copy;
+    (* keep *) reg [5:0]  low_copy;
+    (* keep *) reg [1:0]  zone_copy;
     (* keep *) reg        moved;
     (* keep *) reg        drop;
 
     initial begin
         offset_copy = 18'd0;
-        target_copy = 18'd0;
+        low_copy    = 6'd0;
+        zone_copy   = 2'd0;
         moved       = 1'b0;
         drop        = 1'b0;
     end
 
     (* keep *) always @(posedge clk) begin
         offset_copy <= run_offset;
-        target_copy <= read_target;
+        low_copy    <= read_low;
+        zone_copy   <= read_zone;
         moved       <= counter_moved;
         drop        <= counter_moved | offset_changed;
     end
@@ -95,14 +98,17 @@ module link_xbuf (
     wire [5:0] in_index = in_nominal[5:0] + word_offset;
 
     // The crossing read, as a word of N's orbit sees it: N equals it
-    // exactly when the word's index equals the slot read
+    // exactly when the word's index equals the slot read. A word of the
+    // next orbit sees it 44 lower, one of the last orbit 44 higher.
+    wire [5:0] target_next = zone_copy[1] ? low_copy - 6'd44 : low_copy;
+    wire [5:0] target_last = (zone_copy == 2'b00) ? low_copy + 6'd44 : low_copy;
     reg  [5:0] word_target;
 
     always @*
         case (in_nominal[7:6])
-            2'b00:   word_target = target_copy[5:0];
-            2'b11:   word_target = target_copy[17:12];
-            default: word_target = target_copy[11:6];
+            2'b00:   word_target = target_next;
+            2'b11:   word_target = target_last;
+            default: word_target = low_copy;
         endcase
 
     always @(posedge clk)
@@ -147,10 +153,11 @@ module link_xbuf (
         else if (phase == 2'd2)
             in_service <= (fresh == 5'd16) & ~drop & ~gap;
 
-    // Arrival stamp of the latest word
+    // Arrival stamp of the latest word, with the read crossing's running
+    // count, which is three below that of bx
     always @(posedge clk)
         if (in_strobe)
-            arrival_stamp <= {bx_run, phase, in_offset, in_index};
+            arrival_stamp <= {read_slot, phase, in_offset, in_index};
 
     // Read for presentation at the next phase 0. The slot number is copied at
     // the end of phase 0, so the read address is local and settled by phase 1.
