@@ -154,10 +154,10 @@ A receiver must take the forwarded clock as follows:
    invalid frame, and it must not lose lock when the clock stops.
 
 The first bit of the frame computed from crossing N leaves 384 UI (798.4 ns) after the first bit
-of crossing N's input words at the pins, plus the fixed delays of the I/O cells and the phase of the
-input bits to the edge clock, less than one UI (specification, section 5). That phase stays the
-same through every reset and resync, and through every relock within the phase repeatability of
-the edge clock assumed in section 2.3.
+of crossing N's input words at the pins, plus the fixed delays of the I/O cells and a term of -1.04
+to +2.14 ns set by the phase of the input bits to the edge clock (specification, section 5). That
+term stays the same through every reset and resync, and through every relock within the phase
+repeatability of the edge clock assumed in section 2.3.
 
 4 Experiment Clock and Edge Clocks
 ----------------------------------

@@ -1004,10 +1004,14 @@ every crossing. The model meets the fake target and misses the efficiency target
 The latency runs from the first bit of an input word at the pins, at its nominal arrival crossing
 N, to the first bit at the pins of the output frame computed from crossing N. It is exactly 32
 crossings, which are 96 core cycles and 384 bit periods, plus the fixed delays of the I/O cells and
-the phase of the input bits to the edge clock, less than one bit period. That phase stays the same
-through every reset and resync, and through every relock as far as the edge clock returns to its
-phase against the experiment clock (External Interface Timing Budgets, section 2.3). The latency
-is allocated as follows, in the order of the path.
+a term of -1.04 to +2.14 ns set by the phase of the input bits to the edge clock. The frame leaves
+383 bit periods after the edge-clock edge that samples the first bit of fast-command word N. That
+edge follows the bit at the pin by the DELAYF delay of the stored tap (0 to 3.175 ns) and by the
+sampling point within the delayed bit, about half a bit period (1.04 ns) at the center of the eye,
+so the term is the DELAYF delay less about 1.04 ns. It stays the same through every reset and resync,
+and through every relock as far as the edge clock returns to its phase against the experiment clock
+(External Interface Timing Budgets, section 2.3). The latency is allocated as follows, in the order
+of the path.
 
 ==============================================  =========  ==========
 Stage                                           Crossings  Ends after
