@@ -943,6 +943,7 @@ def check_run(case, run, expected_dir, checks):
     if case.host:
         check_host(case, run, expected_dir, checks, crossing_time)
     check_models(run, checks)
+    check_phase_copies(run, checks)
     reset_pulse_check.check_pulses(run, checks)
     if case.loss:
         log = EthLog(run.path, case.host_log)
@@ -1028,6 +1029,7 @@ def smoke_checks(run, checks):
     checks.check(running and parity_bad == 0, "every output frame after RUN has even parity and no X or Z bit",
                  f"{parity_bad} odd or unknown")
     check_models(run, checks)
+    check_phase_copies(run, checks)
 
 
 def check_models(run, checks):
@@ -1046,6 +1048,16 @@ def check_models(run, checks):
                       + (f", first at {first / 1e6:.3f} us" if count else "")) if armed else "reset never ended"
             checks.check(armed == 1 and count == 0,
                          f"four-state: no unknown {title} control output from the end of its reset", detail)
+    for name in ("sram0", "sram1", "flash"):
+        entry = run.parameters.get(name)
+        checks.check(entry is not None and entry[0] == "0", f"{name} model reports no error",
+                     "not logged" if entry is None else f"{entry[0]} errors, counts {' '.join(entry[1:])}")
+
+
+def check_phase_copies(run, checks):
+    """The crossing buffers' phase copies, probed inside the RTL, differ
+    from the timing unit's phase only while timing is invalid and the
+    buffer's read is disabled."""
     entry = run.parameters.get("phase_copies")
     checks.check(entry is not None and len(entry) == 3 and entry[1] == "0",
                  "crossing buffers' phase copies differ from the timing phase only with timing invalid and "
@@ -1053,10 +1065,6 @@ def check_models(run, checks):
                  "not logged" if entry is None or len(entry) != 3 else
                  f"{entry[0]} cycles with a copy differing, {entry[1]} of them with a read possible"
                  + (f", the first at {int(entry[2]) / 1e6:.3f} us" if entry[1] != "0" else ""))
-    for name in ("sram0", "sram1", "flash"):
-        entry = run.parameters.get(name)
-        checks.check(entry is not None and entry[0] == "0", f"{name} model reports no error",
-                     "not logged" if entry is None else f"{entry[0]} errors, counts {' '.join(entry[1:])}")
 
 
 # ============================================================================
