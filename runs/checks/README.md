@@ -137,3 +137,30 @@ targets of this file passed every check (`ci` 62, `errors` 54, `resets` 53, `tab
 `readout` 73, `spy_flash` 81, `spread_drift` 67, `swap_retry` 61, `edges` 78,
 `late_ack` 75, `spy_modes` 76, `proto` 76, the stand-in bench 16, the four-state run 23 and
 the BUILD check 4) in 9 minutes 51 seconds of wall time.
+
+## Phase copies of the crossing buffers (every case)
+
+Since 7686b76 the crossing buffers' phase copies count on from the timing unit's registered phase
+instead of taking the next phase from the fast-command word strobe, so a copy follows a move of the
+word boundary one cycle late. The board testbench counts, in every core cycle of every case, the
+cycles in which any copy differs from the timing unit's phase and those in which it differs while
+timing_valid or that buffer's read enable is high, and the check fails on any of the second kind.
+It was run with `make board-tb` on 7686b76 and on a copy of that RTL whose copies take the phase
+itself, one cycle late in every cycle, with the same testbench.
+
+```
+=====================================  ==============================  ==============================
+Item                                   7686b76                         Copy one cycle late
+=====================================  ==============================  ==============================
+Checks of ci                           80 passed, 0 failed             65 passed, 15 failed
+Cycles with a copy differing           2                               38,786
+Of them with a read possible           0                               34,912, the first at 35.017 us
+Frames equal the model                 yes                             618 candidate and 156
+                                                                       board_over differences after
+                                                                       reset
+=====================================  ==============================  ==============================
+```
+
+On 7686b76 the copies differed in 2 cycles of `ci`, 4 of `clockloss` and 3 of `lockdrop` and
+`clockloss_drift`, each time at the first alignment of the fast-command receiver with timing
+invalid. With the late copy, the latency, arrival-offset and early-link checks failed as well.
