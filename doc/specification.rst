@@ -360,12 +360,13 @@ HOLDOFF         2048     core cycles out of service before a link in RUN is decl
 RESTART_WAIT    480960   core cycles of the settle timer, the 4.0 ms alignment deadline
 ==============  =======  ======================================================================
 
-The area and the out-of-context timing of the link receivers before and after the rotation-parallel
-sweep and the link states are given in the following table. The area is that of link_top
+The area and the out-of-context timing of the link receivers are given in the following table for
+the present design, for d036a4e, whose crossing buffers were indexed by N alone, and for the designs
+before and after the rotation-parallel sweep and the link states. The area is that of link_top
 synthesized alone with the board's synthesis settings (make link-area), in LUT4 sites (LUT4 plus two
 per CCU2C). The timing is nextpnr-ecp5 out of context with register stand-ins for the pin cells
-(make link-ooc) on placement seeds 1, 2 and 3, whose goal is a third of margin over 120.24 MHz,
-160.3 MHz.
+(make link-ooc-seeds) on placement seeds 1, 2 and 3, whose goal is a third of margin over 120.24
+MHz, 160.32 MHz. The target fails when a clock misses it on any seed.
 
 ================================  ==========  ==========  =====================  =====================
 Design                            LUT4 sites  Flip-flops  Core clock, MHz        Right word clock, MHz
@@ -373,12 +374,17 @@ Design                            LUT4 sites  Flip-flops  Core clock, MHz       
 ed96c4b, one rotation at a time   10,690      6,083       162.3, 168.3, 179.9    162.2, 154.4, 157.4
 47f2ef4, rotation-parallel sweep  12,287      7,602       165.2, 166.4, 156.6    173.5, 175.5, 177.5
 and link states
+d036a4e, buffers indexed by N     12,125      7,604       173.9, 169.6, 174.9    166.2, 170.7, 178.4
+1ed9fea, running crossing count   13,423      8,942       162.8, 170.3, 169.7    172.2, 167.0, 169.2
 ================================  ==========  ==========  =====================  =====================
 
 The checkers, the run registers and the walk of the two sequencers, the hit registered ahead and
 the late flag of the 24 buffers, the hold-off counters and the link states take most of the
-difference. The core clock misses the goal on seed 3 at the crossing buffer's read into xb_word, a
-path that the earlier design also had (5.94 ns on its seed 2).
+difference between the second design and the first. The present design adds to d036a4e the running
+crossing count, each buffer's registers for the timing unit's offsets, read crossing and drops
+(Section 4.3), the slot read at phase 1 into registers, and the gap flags. Every signal from the
+timing unit reaches the 24 buffers through registers of their own, and the worst core paths of the
+three seeds lie outside the buffers.
 
 4.2 Link Alignment
 ~~~~~~~~~~~~~~~~~~
@@ -2571,9 +2577,11 @@ pins-test           pins, pairs, banks, sides and PCLK pins against the        s
                     generator
 plls-test           phase detector and VCO of every PLL in the packed          the earlier calculator's
                     netlists of both builds, and the clock constraints         dividers, a halved RGMII clock
-timing-test         the timing check on its bad report, setup and hold         a wrong constraint, a missed
-                                                                               Fmax, an unknown clock, a hold
-                                                                               violation, a cut log
+timing-test         the timing check on its bad report, setup and hold, and    a wrong constraint, a missed
+                    the link receivers' margin check                           Fmax, an unknown clock, a hold
+                                                                               violation, a cut log, link
+                                                                               receivers 0.1 MHz short of
+                                                                               a third of margin
 timing-sdf-test     the SDF hold and crossing checks on small routed designs   logic before a synchronizer, a
                     of every crossing kind and on the fabric-delayed clock     path and a row left unlisted, a
                                                                                table that disagrees, delays
