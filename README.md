@@ -49,6 +49,7 @@ individual groups are listed in `doc/specification.rst`, section 13.
 | `make rate-core-run` | 10,000 L1As at 100 kHz in `trigger_board` at its pins with register traffic, every record against the model (`tb/ratecore/README.rst`) |
 | `make spy-top-run` | one-shot spy capture of 262,144 crossings from the links of `trigger_board`, every SRAM word read back over Ethernet |
 | `make probe-32`, `make probe-35`, `make pair-ooc`, `make <unit>-ooc` | out-of-context timing of a sector, the pair array and each unit |
+| `make link-ooc-seeds` | link receivers out of context on seeds 1, 2 and 3, failing when a clock misses a third of margin (`runs/link/`) |
 | `make pymodel-accept`, `make pymodel-twoboard-full` | acceptance and two-board runs of the model at 32 and 35 bins |
 | `make model` | Murphi models of the register protocol (needs Debian's rumur) |
 | `make coverage` | line coverage of the RTL from the board testbench's CI and long cases, by unit, with every uncovered range classified; fails below 90 percent (`tb/board/coverage.rst`) |
@@ -57,13 +58,13 @@ individual groups are listed in `doc/specification.rst`, section 13.
 ## Status
 
 Figures name the commit of the design they were measured on. Records are in `runs/` and in the
-testbench documents. The image of this commit is that of 32219a2 (run 35): crossing buffers indexed
+testbench documents. The image of this commit is that of 1ed9fea (run 36): crossing buffers indexed
 by a crossing count that runs on through the orbit wrap, with their words dropped at a BC0 that moves
-the crossing counter; the park before the switch back at the output word boundary; the commissioning
-eye kept in the timing record; the edge PLL reset raised at every entry into PLL_RESET; the source
-addresses taken once per frame. Later commits changed testbenches, documents, run records and the
-skeleton top (`rtl/top/l1trig_top.v`), which is not part of the image. The before-and-after runs of
-these mends are in `runs/checks/`.
+the crossing counter, each taking the timing unit's signals through registers of its own; the park
+before the switch back at the output word boundary; the commissioning eye kept in the timing record;
+the edge PLL reset raised at every entry into PLL_RESET; the source addresses taken once per frame.
+Later commits changed testbenches, documents and run records only. The before-and-after runs of
+these changes are in `runs/checks/` and `runs/link/`.
 
 Met:
 - Pin and bank plan: 160 ports on 195 balls, checked against the Trellis database of LFE5U-85F, CABGA756
@@ -83,11 +84,12 @@ Met:
 - Board testbench at the pins under Verilator, every case comparing every crossing's frame and truncation
   counts with the model (vote spill on), every frame flagged valid against the model with no grace period,
   every forwarded-clock period and the multiplier reset pulse at every entry into PLL_RESET checked
-  (ci 78, errors 57, resets 56, tables 59, readout 87, spy_flash 84, clockloss 119,
-  clockloss_drift 119, spread_drift 78, swap_retry 64, edges 81, late_ack 78, spy_modes 79, proto 79,
-  lockdrop 58, bc0_move 89 checks, the stand-in bench 16, the four-state run 23; RTL of 32219a2,
-  `tb/board/README.rst`); latency 798,424 ps = 384 bit periods = 32 crossings after reset,
-  after every resync and after a clock loss.
+  (ci 80, errors 59, resets 58, tables 61, readout 89, spy_flash 86, clockloss 121,
+  clockloss_drift 121, spread_drift 80, swap_retry 66, edges 83, late_ack 80, spy_modes 81, proto 81,
+  lockdrop 60, bc0_move 91 checks, the stand-in bench 16, the four-state run 24; RTL of 1ed9fea,
+  `make -j6 test` on 8848678, `tb/board/README.rst`), and in every cycle the crossing buffers' phase
+  copies against the timing unit's phase; latency 798,424 ps = 384 bit periods = 32 crossings after
+  reset, after every resync and after a clock loss.
 - Cases of the pin-level mends, each failing on the earlier RTL (`runs/checks/`): links 7 and 13 twelve
   crossings early across the orbit wrap (`ci`); address writes while readout datagrams, register
   responses and ARP replies leave, every frame's checksum and addresses checked (`readout`); the park
@@ -99,10 +101,16 @@ Met:
   the last closed cycle (`edges`); the late acknowledge after a bridge time-out (`late_ack`); spy modes 1
   and 2 and a capture overflow (`spy_modes`); the protocol models' counterexamples that the board can reach
   (`proto`; `tb/board/README.rst` gives how each one is reached at the pins); the BUILD bit of vote spill.
+- Link receivers out of context with a third of margin on placement seeds 1, 2 and 3 (`make
+  link-ooc-seeds`, which fails below 160.32 MHz; 1ed9fea, `runs/link/`): core clock 162.84, 170.33
+  and 169.69 MHz, right word clock 172.18, 167.00 and 169.15 MHz. Before the running crossing count
+  (d036a4e) the core clock reached 173.91, 169.55 and 174.92 MHz, and after it (cfd794d) 159.92,
+  145.16 and 156.69 MHz, which the target rejects.
 - Link alignment bound derived from the RTL's cycle counts: 195,564 core cycles (1.63 ms) per side, both
   sides in parallel (specification, section 4.2), each sweep measured against it in `make link-smoke`.
 - Relock within 10 ms at the design's own settings, at the pins, in the production build with an assumed
-  2 ms multiplier lock (`make relock-run`, RTL of 32219a2, `tb/relock/README.rst`), counted from the
+  2 ms multiplier lock (`make relock-run`, RTL of 1ed9fea, the same figures as on 32219a2,
+  `tb/relock/README.rst`), counted from the
   clock's last return to the first valid frame, after which every valid frame equals the model: alive 4.64
   ms, dead 4.59 ms, bound 4.66 ms (each side 1.7 percent under its bound), late03 4.63 ms, late34 4.96
   ms, late4 5.49 ms (senders back 0.33 ms and 0.93 ms after ALIGN entry), second_loss 4.57 ms, lock_loss
@@ -116,28 +124,27 @@ Met:
 - Forwarded clock: after a move of the word boundary it completes its high half and rises at the first new
   boundary 16 or more bit periods after its last rise; `make framer-test` (CI) checks all 36 moves, and
   every relock run and board case checks every period (one crossing, or 16 to 27 bit periods at a move).
-- Line coverage of the RTL: 92.41 percent (4,699 of 5,085 lines) from the ten CI cases of the coverage
-  set and the three long cases, every uncovered range classified (304 lines of test gaps, 41 unreachable,
-  41 of constant functions), `make coverage` on the RTL of 32219a2 with the testbench of 993c6d9.
+- Line coverage of the RTL: 92.40 percent (4,715 of 5,103 lines) from the ten CI cases of the coverage
+  set and the three long cases, every uncovered range classified (306 lines of test gaps, 41 unreachable,
+  41 of constant functions), `make coverage` on the RTL of 1ed9fea with the testbench of 8848678.
 - Netlist smoke test: case `ci` on the netlist written by Yosys after `synth_ecp5`, with the testbench's
   shortened settings and the tables as start-up contents, equals the model at the pins in all 928
-  compared crossings with the RTL's latency, 32 checks, 12 minutes for the target (`make netlist-smoke`
-  on the RTL of 32219a2, testbench 5d23636, `tb/netlist/README.rst`).
+  compared crossings with the RTL's latency, 32 checks (`make netlist-smoke` on the RTL of 1ed9fea,
+  testbench 1e37c83, `tb/netlist/README.rst`).
 - Four-state run: no control output (the output lanes included) unknown from the end of the
   configuration, core, Ethernet and SRAM resets, and a planted missing reset caught (`make
-  board-tb-icarus`, 23 checks, RTL of 32219a2).
-- Area: the complete image packs to 64,774 TRELLIS_COMB at 32 bins (77.4 percent, design 32219a2, run
-  35) with 102 DP16KD, under the 80 percent ceiling; 35 bins packed to 63,143 (75.5 percent) on 85f8665,
+  board-tb-icarus`, 24 checks, RTL of 1ed9fea).
+- Area: the complete image packs to 65,001 TRELLIS_COMB at 32 bins (77.7 percent, design 1ed9fea, run
+  36) with 102 DP16KD, under the 80 percent ceiling; 35 bins packed to 63,143 (75.5 percent) on 85f8665,
   before the alignment change.
-- Complete production image placed and routed with `make board-pnr`, every clock met and no hold violation
-  on the first routing pass, on the committed seed 1 and on seed 4 of this image (32219a2, run 35: core
-  121.07 and 125.57 MHz, Ethernet 135.70 and 140.17 MHz, right word 157.93 and 152.86 MHz, SRAM 161.39
-  and 160.28 MHz), every PLL within its limits. Seed 3 met as well (core 124.01 MHz, Ethernet 134.26
-  MHz); seed 2 had not finished its first routing pass after two hours when this was recorded.
+- Complete production image placed and routed with `make board-pnr` on seeds 3 and 4 of this image
+  (1ed9fea, run 36), every clock met and no hold violation (core 123.30 and 122.25 MHz, Ethernet 127.62
+  and 127.18 MHz, right word 154.63 and 136.71 MHz, SRAM 167.22 and 152.56 MHz), every PLL within its
+  limits. The committed seed 1 and seed 2 did not finish (known issue 2).
 - Clock crossings bounded in the routed delays: every row of the crossing table has a bound (specification,
-  section 6.4), and on the routed SDF of seeds 1 and 4 of run 35 every path between two clocks belongs to
-  one row and meets its bound (`make board-crossings SEED=n`, 7,461 paths), and hold recomputed with each
-  clock pin's own delay shows no violation in 76,195 register pairs (`make board-hold-sdf SEED=n`).
+  section 6.4), and on the routed SDF of seeds 3 and 4 of run 36 every path between two clocks belongs to
+  one row and meets its bound (`make board-crossings SEED=n`, 8,469 paths), and hold recomputed with each
+  clock pin's own delay shows no violation in 77,997 register pairs (`make board-hold-sdf SEED=n`).
 - Registers, tables and counters over Ethernet: the truncation counters read over Ethernet equal the sums of
   the model's records; tables load over Ethernet and swap at a run boundary in mid-traffic, with the frames on
   both sides equal to the old and new tables (all 16 units outside CI, `make board-tb-tables-full`); a full
@@ -159,8 +166,9 @@ Met:
 - Design review of the alignment change (rows A1 to A4) and of its design (B1 to B13), and the faults
   found at the pins (P1 to P6), each with its fix and covering run (`doc/design_review.rst`, sections 5
   to 7).
-- CI from a clean checkout with an empty HOME: all 47 groups passed in 21 minutes 30 seconds (1f72783,
-  whose later commit changes this README only).
+- CI from a clean checkout with an empty HOME: all 47 groups passed in 21 minutes 30 seconds on 1f72783;
+  `make -j6 test` passed all 47 groups on 8848678 in 27 minutes on a machine shared with place-and-route
+  runs. The CI of the final commit was not measured before it landed.
 
 Open: every item of the known issues below.
 
@@ -171,19 +179,18 @@ Open: every item of the known issues below.
    three-of-four fire rule cap any map at 88.6 percent on the acceptance sample (`doc/specification.rst`,
    section 12.5); spill reaches 99.3 percent of that ceiling. Fakes: none on the acceptance sample, 0.454 and
    0.728 per hundred crossings with three and four tracks. `make pymodel-accept` fails on this.
-2. Timing margin of the complete image: run 35 (32219a2, this commit's image) meets every clock on its
-   first routing pass on seeds 1 and 4 with the core 0.7 and 4.4 percent over its target (121.07 and
-   125.57 MHz), and seed 3 by 3.1 percent (124.01 MHz). Seed 2 had not finished its first routing pass
-   after two hours, its overuse swinging between about 900 and 9,300 arcs. The PLL build and the 35-bin
-   image were not placed and routed on this image. No unit has the third of margin that the flow aims at.
-   The worst paths
-   carry 6 to 7 ns of routing in 8.3 ns at 77 percent utilization and move from seed to seed (the run
-   level into the L1 pipeline, the core counters' read; on earlier runs a pair lookup's edge-valid
-   register and a sector sorter). nextpnr's rip-up can alternate between states for its 50 passes, and
-   router2 does not converge at this utilization (`runs/board/`). The link receivers alone reach 159.92
-   MHz out of context at seed 1 (32219a2) against the 160.3 MHz of a third of margin; before the mends
-   they reached 165.2, 166.4 and 156.6 MHz on three seeds.
-3. Relock within 10 ms: the PLL build takes 17.65 ms at the data sheet's 15 ms lock (32219a2). The
+2. Timing margin of the complete image: run 36 (1ed9fea, this commit's image) meets every clock on seeds 3
+   and 4 with the core 2.5 and 1.7 percent and Ethernet 2.1 and 1.7 percent over target. The committed
+   seed 1 and seed 2 had not finished after 3 h 10 min, still in the router's timing rip-up (seed 1 WNS
+   -0.20 to -0.35 ns over nine rounds, seed 2 about -0.49 ns over sixteen), and were stopped, so the
+   committed seed is not met on this image. The PLL build and the 35-bin image were not placed and routed
+   on this image. No unit of the complete image has the third of margin that the flow aims at. The worst
+   paths carry 6 to 7 ns of routing in 8.3 ns at 78 percent utilization and move from seed to seed (a
+   reset synchronizer into the counters, the board sorter, the flash address, the readout skid; on run 35
+   the run level into the L1 pipeline). The link receivers alone keep their third of margin out of context
+   on seeds 1 to 3, but one seed's figure moves by up to 20 MHz between designs that differ by a few
+   registers (`runs/link/`).
+3. Relock within 10 ms: the PLL build takes 17.65 ms at the data sheet's 15 ms lock (32219a2 and 1ed9fea). The
    production build meets the limit with an assumed 2 ms multiplier lock, up to a lock of 4.92 ms (2.99 ms
    when the clock returns during a lock on the local reference); the part is not chosen. The output stops for
    2.0 ms at the switch back (review row C4). Relock cases not run: a loss in SWITCH, a return during a lock
@@ -206,8 +213,8 @@ Open: every item of the known issues below.
    the IDDRX2F and ODDRX2F and at the pins is judged by the wiring rule and the budgets, not from routed
    delays (specification, section 6.5). The crossing bounds of T/2 settling are a chosen margin without an
    MTBF calculation.
-8. The link receivers need at least 8 idle words in 32 to align and take 12,287 LUT4 sites alone (link_top
-   synthesized alone, 47f2ef4) against the plan's 3,600. A line stuck high unlocks after 256 to 512 words, so
+8. The link receivers need at least 8 idle words in 32 to align and take 13,423 LUT4 sites and 8,942
+   flip-flops alone (link_top synthesized alone, 1ed9fea) against the plan's 3,600 LUTs. A line stuck high unlocks after 256 to 512 words, so
    its all-ones words are presented in crossings marked good for 6 to 13 us. A BC0 that moves the crossing
    counter drops every buffer's words for 16 or 17 crossings (case `bc0_move`); one that puts the counter
    ahead of the senders, or more than 10 crossings behind them, makes every read miss, so every link turns
@@ -235,8 +242,12 @@ Open: every item of the known issues below.
     build launches at rotation fc_slot (0 to 3); rotations 8 to 11 were run with LAUNCH_CYCLES = 1 outside
     CI. The address-write checks place a write from the pins, so a frame that starts between the write's
     execution and its answer may carry either address, and the MAC byte-mix check failed only on edited
-    logs. The first timing-record read is placed by time in FALLBACK.
-13. CI takes 21 minutes 30 seconds (1f72783), against an aim of twenty; the four-state run alone takes
+    logs. The first timing-record read is placed by time in FALLBACK. The latency check accepts any
+    excess over 384 bit periods from 0 to the fast-command link's DELAYF delay plus its capture wait,
+    where the design gives exactly that sum less one bit period, and no case puts the fast-command
+    sender at a phase that makes the term negative (specification, section 5).
+13. CI took 21 minutes 30 seconds on 1f72783 and `make -j6 test` 27 minutes on 8848678 on a shared
+    machine, against an aim of twenty; the four-state run alone takes
     about 13 minutes, and the planted faults 11 minutes.
 14. Planted faults: row 16 of `tests/mutants/table.csv`, which keeps the error count of a link's
     acquisition in `link_scan.v` from being cleared every 256 words, is caught by the acquisition run

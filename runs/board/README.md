@@ -490,3 +490,42 @@ result. The hold and crossing checks
 were run on seeds 1 and 4 only.
 
 The picture `placement_run35.png` shows seed 1.
+
+## Run 36: the crossing buffers' own registers
+
+Run 36 is the design of 1ed9fea: every signal from the timing unit reaches the 24 crossing buffers
+through registers of their own, the slot is read at phase 1 into registers, and the phase copies
+count on from the registered phase (`runs/link/`). It packs to 65,001 TRELLIS_COMB (77.7 percent,
+227 more than run 35) with 102 DP16KD. Seeds 1 to 4 ran side by side with `make board-pnr SEED=n`.
+Seed 3 met every clock with no hold violation on its first routing pass after 57 min, and seed 4
+after one timing rip-up round (first pass WNS -0.50 ns) after 93 min:
+
+    seed 3                                               seed 4
+    core             120.25 MHz  Fmax   123.30 MHz  met  122.25 MHz  met
+    right word       120.25 MHz  Fmax   154.63 MHz  met  136.71 MHz  met
+    Ethernet         125.00 MHz  Fmax   127.62 MHz  met  127.18 MHz  met
+    SRAM             133.33 MHz  Fmax   167.22 MHz  met  152.56 MHz  met
+    always-on         25.00 MHz  Fmax   165.10 MHz  met  166.78 MHz  met
+    RGMII receive    125.00 MHz  Fmax   189.18 MHz  met  167.79 MHz  met
+    experiment        40.08 MHz  Fmax   768.64 MHz  met  528.54 MHz  met
+    hold: no violation in the post-route analysis (both seeds)
+
+The worst core path of seed 3 runs from the core reset synchronizer to the counters' drain register
+(8.11 ns, 6.58 ns of routing), that of seed 4 through the board sorter (8.18 ns). The worst Ethernet
+paths are the flash address (seed 3, 7.84 ns) and the readout skid into the transmitter (seed 4,
+7.86 ns). No worst path passes through the crossing buffers; on run 35's seed 3 the worst core path
+was the phase copy into a right-side buffer (8.06 ns). On the SDF of both seeds the checks pass:
+
+    check_hold_sdf: 7 clock roots, 32 gearing cells, 2 relock steps, 0 errors (77,997 register pairs)
+    check_crossings: 33 table rows, 44 list entries, 8469 paths, 32 gearing cells, 0 errors
+
+Seeds 1 (the committed seed) and 2 did not finish. After 3 h 10 min each was still in the router's
+timing rip-up, seed 1 in its ninth round with WNS between -0.20 and -0.35 ns, seed 2 in its
+sixteenth with WNS near -0.49 ns, and both were stopped so that the work could land:
+
+    seed 1: 16 arcs ripped up due to negative slack WNS=-0.20ns TNS=-1.71ns.   (first round)
+    seed 1: 11 arcs ripped up due to negative slack WNS=-0.20ns TNS=-1.55ns.   (last round)
+    seed 2: 12 arcs ripped up due to negative slack WNS=-0.28ns TNS=-2.52ns.   (first round)
+    seed 2: 34 arcs ripped up due to negative slack WNS=-0.49ns TNS=-10.26ns.  (last round)
+
+The picture `placement_run36.png` shows seed 3.
