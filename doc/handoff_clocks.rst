@@ -150,8 +150,11 @@ Edge clocks     IDDRX2F and ODDRX2F only
 ~~~~~~~~~~~~~~~~~
 
 Each domain's reset is asserted at once by its request and released after two edges of the
-domain's own clock (reset_sync), and the units sample it as a synchronous reset. The requests are
-given in the following table. What each reset clears and keeps is given in the specification,
+domain's own clock (reset_sync), and the units sample it as a synchronous reset. The second
+stage of the core reset is built four times: rst_core for the register bridge, the output lanes,
+the readout and the spy, and one copy each for the core registers, the trigger core and the link
+receivers, so no unit takes its reset over a route across the device. All four change on the same
+edges. The requests are given in the following table. What each reset clears and keeps is given in the specification,
 section 7.
 
 ==============  ======================================================  ============================

@@ -23,6 +23,7 @@ module board_clocking #(
     output wire        clk_word_r,
 
     output wire        rst_core,
+    output wire [2:0]  rst_core_units,
     output wire        rst_right,
     output wire        rst_eth,
     output wire        rst_rx,
@@ -159,11 +160,14 @@ module board_clocking #(
     // Domain resets
     // ========================================================================
     // host_reset: [0] core, [1] right word, [2] SRAM, [3] Ethernet, [4] RGMII receive
-    reset_sync core_reset_sync  (.clk(clk_core),   .request(core_reset_aon | host_reset[0]), .reset(rst_core));
-    reset_sync right_reset_sync (.clk(clk_word_r), .request(core_reset_aon | host_reset[1]), .reset(rst_right));
-    reset_sync sram_reset_sync  (.clk(clk_sram),   .request(~lock_sram | host_reset[2]),     .reset(rst_sram));
-    reset_sync eth_reset_sync   (.clk(clk_eth),    .request(~lock_eth | host_reset[3]),      .reset(rst_eth));
-    reset_sync rx_reset_sync    (.clk(rgmii_rxc),  .request(~lock_eth | host_reset[4]),      .reset(rst_rx));
+    // rst_core_units: copies of rst_core for the core registers, the trigger
+    // core and the link receivers
+    reset_sync #(.COPIES(3)) core_reset_sync (.clk(clk_core), .request(core_reset_aon | host_reset[0]),
+                                              .reset(rst_core), .copies(rst_core_units));
+    reset_sync right_reset_sync (.clk(clk_word_r), .request(core_reset_aon | host_reset[1]), .reset(rst_right), .copies());
+    reset_sync sram_reset_sync  (.clk(clk_sram),   .request(~lock_sram | host_reset[2]),     .reset(rst_sram),  .copies());
+    reset_sync eth_reset_sync   (.clk(clk_eth),    .request(~lock_eth | host_reset[3]),      .reset(rst_eth),   .copies());
+    reset_sync rx_reset_sync    (.clk(rgmii_rxc),  .request(~lock_eth | host_reset[4]),      .reset(rst_rx),    .copies());
 
     // ========================================================================
     // Levels

@@ -152,7 +152,14 @@ module eth_tx #(
                                ip_checksum, src_ip, dst_ip,
                                is_udp ? {src_port, dst_port, udp_length, 16'h0000}
                                       : {16'h0000, icmp_checksum, 32'h0}};
-    wire [335:0] header     = (kind == KIND_ARP) ? arp_header : ip_header;
+    // The header is registered before its bytes are selected. Every field
+    // settles during the preamble, except the checksum's last carry in the
+    // first header cycle, which is read some twenty cycles later.
+    reg  [335:0] header = 336'd0;
+
+    always @(posedge clk)
+        header <= (kind == KIND_ARP) ? arp_header : ip_header;
+
     // The byte is selected one cycle ahead of its use, by a counter that
     // runs down from the first byte at the top of the vector
     reg  [7:0]   header_byte = 8'd0;

@@ -200,9 +200,12 @@ module flash_top #(
 
     assign fl_reg_in_reset = rst_eth;
 
+    // Code and address follow the register while no command is active, so
+    // they hold the accepted command's from command_go on and only
+    // command_go waits for the decode.
     always @(posedge clk_eth) begin
         command_go <= !rst_eth && command_start;
-        if (command_start) begin
+        if (!active) begin
             go_code    <= command_code;
             go_address <= flash_address;
         end

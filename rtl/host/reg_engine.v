@@ -890,29 +890,36 @@ module reg_engine #(
     assign rs_dst_port = job_source[15:0];
     assign queue_pop   = send_take & rs_last;
 
-    always @(*)
-        case (send_byte)
-            9'd0:    rs_data = MAGIC[15:8];
-            9'd1:    rs_data = MAGIC[7:0];
-            9'd2:    rs_data = session[15:8];
-            9'd3:    rs_data = session[7:0];
-            9'd4:    rs_data = job_sequence[15:8];
-            9'd5:    rs_data = job_sequence[7:0];
-            9'd6:    rs_data = job_opcode;
-            9'd7:    rs_data = job_status;
-            9'd8:    rs_data = {1'b0, job_count};
-            9'd9:    rs_data = job_address[31:24];
-            9'd10:   rs_data = job_address[23:16];
-            9'd11:   rs_data = job_address[15:8];
-            9'd12:   rs_data = job_address[7:0];
-            default:
-                case (send_byte[1:0])
-                    2'd1:    rs_data = send_word[31:24];
-                    2'd2:    rs_data = send_word[23:16];
-                    2'd3:    rs_data = send_word[15:8];
-                    default: rs_data = send_word[7:0];
-                endcase
+    // Response header bytes 0 to 12, picked by the low bits of the count.
+    // send_in_header is kept equal to send_byte < 13.
+    reg       send_in_header;
+    reg [7:0] header_data;
+    reg [7:0] word_data;
+
+    always @(*) begin
+        case (send_byte[3:0])
+            4'd0:    header_data = MAGIC[15:8];
+            4'd1:    header_data = MAGIC[7:0];
+            4'd2:    header_data = session[15:8];
+            4'd3:    header_data = session[7:0];
+            4'd4:    header_data = job_sequence[15:8];
+            4'd5:    header_data = job_sequence[7:0];
+            4'd6:    header_data = job_opcode;
+            4'd7:    header_data = job_status;
+            4'd8:    header_data = {1'b0, job_count};
+            4'd9:    header_data = job_address[31:24];
+            4'd10:   header_data = job_address[23:16];
+            4'd11:   header_data = job_address[15:8];
+            default: header_data = job_address[7:0];
         endcase
+        case (send_byte[1:0])
+            2'd1:    word_data = send_word[31:24];
+            2'd2:    word_data = send_word[23:16];
+            2'd3:    word_data = send_word[15:8];
+            default: word_data = send_word[7:0];
+        endcase
+        rs_data = send_in_header ? header_data : word_data;
+    end
 
     // The next data word is loaded as the last byte of the previous one
     // leaves; its buffer read was issued at least four cycles earlier.
@@ -920,19 +927,22 @@ module reg_engine #(
     // byte is 12 or more, so the flag is clear after a load or a restart.
     always @(posedge clk)
         if (rst) begin
-            sending       <= 1'b0;
-            send_byte     <= 9'd0;
-            send_at_final <= (send_final == 9'd0);
+            sending        <= 1'b0;
+            send_byte      <= 9'd0;
+            send_in_header <= 1'b1;
+            send_at_final  <= (send_final == 9'd0);
         end else if (!sending) begin
             send_job         <= queue_job[queue_head];
             send_byte        <= 9'd0;
+            send_in_header   <= 1'b1;
             send_final       <= queue_final[queue_head];
             send_at_final    <= 1'b0;
             fetch_word_index <= 6'd0;
             sending          <= queue_held[queue_head] & ~queue_pop;
         end else if (send_take) begin
-            send_byte     <= send_byte + 9'd1;
-            send_at_final <= (send_byte + 9'd1 == send_final);
+            send_byte      <= send_byte + 9'd1;
+            send_in_header <= (send_byte < 9'd12);
+            send_at_final  <= (send_byte + 9'd1 == send_final);
             if (word_end) begin
                 send_word        <= job_buffer ? buffer_word : job_word;
                 fetch_word_index <= fetch_word_index + 6'd1;
@@ -940,6 +950,7 @@ module reg_engine #(
             if (rs_last) begin
                 sending          <= 1'b0;
                 send_byte        <= 9'd0;
+                send_in_header   <= 1'b1;
                 send_at_final    <= 1'b0;
                 fetch_word_index <= 6'd0;
             end

@@ -62,20 +62,25 @@ module link_fifo #(
         end
     end
 
-    // Read side, one entry per cycle whenever one is present
+    // Read side, one entry per cycle whenever one is present. The entry is
+    // registered at the edge that makes it readable, from the pointer's next
+    // value, so the reader sees it in the same cycle as before and the RAM
+    // read stays inside the FIFO. That edge comes one reading period after
+    // the first synchronizer stage took the write pointer, so the write has
+    // one period to settle (FIFO data 1 in the crossing table).
     wire [4:0] rd_bin_next = rd_bin + 5'd1;
+    wire [4:0] rd_bin_step = ~rd_open ? 5'd0 : rd_valid ? rd_bin_next : rd_bin;
+    reg  [WIDTH-1:0] read_word;
+
+    initial read_word = {WIDTH{1'b0}};
 
     assign rd_valid = rd_open & (rd_gray != wr_gray_at_rd);
-    assign rd_data  = entries[rd_bin[3:0]];
+    assign rd_data  = read_word;
 
     always @(posedge rd_clk) begin
-        if (~rd_open) begin
-            rd_bin  <= 5'd0;
-            rd_gray <= 5'd0;
-        end else if (rd_valid) begin
-            rd_bin  <= rd_bin_next;
-            rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
-        end
+        rd_bin    <= rd_bin_step;
+        rd_gray   <= rd_bin_step ^ (rd_bin_step >> 1);
+        read_word <= entries[rd_bin_step[3:0]];
     end
 
 endmodule

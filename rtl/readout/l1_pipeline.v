@@ -101,8 +101,11 @@ module l1_pipeline #(
     // ------------------------------------------------------------------------
     // Built as the framer builds it, from the record's good bit and from
     // board_valid at the record rather than at the frame's departure.
-    reg  [71:0] frame       = 72'd0;
+    // The parity is formed behind the register, so the record from the core
+    // meets one gate before it.
+    reg  [71:1] frame_held  = 71'd0;
     reg  [3:0]  frame_over  = 4'd0;
+    wire [71:0] frame       = {frame_held, ^frame_held};
     wire        frame_valid = board_valid & record_good;
     wire [59:0] candidates  = frame_valid ? record_candidates : 60'd0;
     wire [11:1] frame_bits  = {frame_valid, record_bx[6:0], record_board_over,
@@ -111,7 +114,6 @@ module l1_pipeline #(
                               candidates[29:15], frame_bits[8:6],
                               candidates[44:30], frame_bits[5:3],
                               candidates[59:45], frame_bits[2:1]};
-    wire [71:0] next_frame = {frame_body, ^frame_body};
 
     // The record's slot, from its crossing label. The age is registered in
     // phase 1 and judged in phase 2, where the store and the row write use
@@ -125,7 +127,7 @@ module l1_pipeline #(
         if (phase == 2'd1) begin
             frame_strobe <= record_strobe && !rst;
             frame_age    <= record_age;
-            frame        <= next_frame;
+            frame_held   <= frame_body;
             frame_over   <= record_sector_over;
         end
 

@@ -168,12 +168,6 @@ module readout_tx (
                         at_pad     <= 1'b0;
                         row_number <= 2'd0;
                         column     <= 7'd0;
-                        stream     <= {16'h4C32, frame_sequence, frame_session, 16'h0001,
-                                       8'hEB, 8'h01, 16'd56,
-                                       event_number,
-                                       side_refused, 4'h0, read_data[11:0],
-                                       8'd0, read_data[23:12], side_first,
-                                       read_data[431:24]};
                     end
                 endcase
             end
@@ -195,15 +189,29 @@ module readout_tx (
                         ro_last      <= row_number == 2'd3;
                         column       <= 7'd0;
                         row_number   <= row_number + 2'd1;
-                        stream       <= {read_data[431:24], 192'd0};
                         read_address <= {read_record, row_number + 2'd2};
-                    end else
-                        stream <= {stream[591:0], 8'h00};
+                    end
                 end
 
             default: state <= IDLE;
         endcase
     end
+
+    // The stream is loaded at the end of PREPARE and moves on every advance.
+    // It also moves when the last byte is taken, after which it is not read,
+    // so its 600 enables depend on three registers only.
+    wire load_stream = state == PREPARE && step[2];
+
+    always @(posedge clk)
+        if (load_stream)
+            stream <= {16'h4C32, frame_sequence, frame_session, 16'h0001,
+                       8'hEB, 8'h01, 16'd56,
+                       event_number,
+                       side_refused, 4'h0, read_data[11:0],
+                       8'd0, read_data[23:12], side_first,
+                       read_data[431:24]};
+        else if (advance)
+            stream <= at_pad ? {read_data[431:24], 192'd0} : {stream[591:0], 8'h00};
 
     // ========================================================================
     // Sequence, event number and counts

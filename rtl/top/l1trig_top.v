@@ -81,6 +81,7 @@ module l1trig_top #(
         .eclk_r           (eclk_r),
         .clk_word_r       (clk_word_r),
         .rst_core         (rst_core),
+        .rst_core_units   (),
         .rst_right        (rst_right),
         .rst_eth          (rst_eth),
         .rst_rx           (rst_rx),

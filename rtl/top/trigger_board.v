@@ -59,6 +59,7 @@ module trigger_board #(
     wire clk_eth, clk_sram, clk_sram_shift;
     wire eclk_l, clk_core, eclk_r, clk_word_r;
     wire rst_core, rst_right, rst_eth, rst_rx, rst_sram;
+    wire [2:0] rst_core_units;
     wire board_valid_run, align_deadline, links_ready, park_request, lanes_parked, bridge_open;
     wire bridge_open_aon, board_valid_aon, clock_present;
     wire [3:0] clock_state;
@@ -94,6 +95,7 @@ module trigger_board #(
         .eclk_r           (eclk_r),
         .clk_word_r       (clk_word_r),
         .rst_core         (rst_core),
+        .rst_core_units   (rst_core_units),
         .rst_right        (rst_right),
         .rst_eth          (rst_eth),
         .rst_rx           (rst_rx),
@@ -160,7 +162,7 @@ module trigger_board #(
         .fc_pad              (fc_link_p),
         .left_eclk           (eclk_l),
         .clk                 (clk_core),
-        .rst                 (rst_core),
+        .rst                 (rst_core_units[2]),
         .right_eclk          (eclk_r),
         .right_clk           (clk_word_r),
         .right_rst           (rst_right),
@@ -279,7 +281,7 @@ module trigger_board #(
         .LAUNCH_CYCLES (LAUNCH_CYCLES)
     ) core (
         .clk                (clk_core),
-        .rst                (rst_core),
+        .rst                (rst_core_units[1]),
         .phase              (phase),
         .bx                 (bx),
         .board_valid        (board_valid),
@@ -340,7 +342,7 @@ module trigger_board #(
 
     core_regs registers_core (
         .clk                 (clk_core),
-        .rst                 (rst_core),
+        .rst                 (rst_core_units[0]),
         .phase               (phase),
         .core_reg_valid      (core_reg_valid),
         .core_reg_write      (core_reg_write),

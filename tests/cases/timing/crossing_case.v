@@ -42,7 +42,7 @@ module crossing_case (
     // ------------------------------------------------------------------------
     wire rst_beta;
 
-    reset_sync beta_reset (.clk(clk_beta), .request(beta_request), .reset(rst_beta));
+    reset_sync beta_reset (.clk(clk_beta), .request(beta_request), .reset(rst_beta), .copies());
 
     // ------------------------------------------------------------------------
     // Level, alpha to beta
