@@ -223,8 +223,8 @@ TRUNC_CLEAR. Their totals are kept in one block RAM, because 47 counters in flip
 accumulator per core cycle into its total, so every counter is visited every 64 cycles, in which
 it can gain at most 66. The increments are registered where they enter. A read stops the flusher
 for nine cycles and returns the total plus the accumulator plus the registered increment, the
-same sum as without the entry register. The accumulator and increment are picked within each
-group of eight counters into registers, and among the groups in the final sum. A clear writes the 64 totals in 64 cycles, and a read waits for it. The increments
+same sum as without the entry register. The accumulator and both increments are picked within each
+group of eight counters a cycle before the hold and among the groups at the hold. A clear writes the 64 totals in 64 cycles, and a read waits for it. The increments
 are given in the following table.
 
 =================  ========================================================================

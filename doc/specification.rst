@@ -1238,9 +1238,10 @@ Gray            Each pointer bit as two-flop. The skew between the bits of one p
                 less earliest, is at most the shorter period of the two clocks, so a reader never sees
                 two bits of one change apart from a third.
 FIFO data n     A word written in one clock and read in the other arrives at the reading register within
-                n times T. The right-side FIFO registers the entry from distributed RAM at the edge where
-                the second synchronizer stage shows its write, one period after the first stage took the
-                write pointer, so n is 1. The RAM's write-clock-to-output delay is taken as 0.72 ns,
+                n times T. The right-side FIFO registers the entry at its read pointer and the one after it
+                from distributed RAM in every cycle. An entry is taken at the edge where the second
+                synchronizer stage shows its write, one period after the first stage took the write
+                pointer, so n is 1. The RAM's write-clock-to-output delay is taken as 0.72 ns,
                 because nextpnr-ecp5 0.11.1 gives none.
 fields n        A field held from the rise of its level until the answer arrives at its register within
                 n times T. Fields taken after the level's second stage have n of 2, as have the

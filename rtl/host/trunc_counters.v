@@ -7,10 +7,12 @@
 // 32-bit total in block RAM. A counter gains at most 3 per crossing, so an
 // accumulator holds at most 66 between two visits, and 132 after the 64
 // cycles of a clear. A read stops the flusher for nine cycles, lets the
-// pipeline drain and returns total plus accumulator. The accumulator and
-// increment of the counter read are picked within each group of eight
-// counters into registers, and among the groups in the final sum, because
-// the 64 accumulators spread over a large part of the core.
+// pipeline drain and returns total plus accumulator. The accumulator, its
+// registered increment and the increment arriving are picked within each
+// group of eight counters a cycle ahead and among the groups at the hold,
+// because the 64 accumulators spread over a large part of the core. The
+// flusher is stopped by then, so the accumulator a cycle ahead plus its
+// registered increment is the accumulator at the hold.
 
 // The increments are registered on entry, because they arrive from all over
 // the trigger core. A read adds the registered increment of its counter to
@@ -107,8 +109,11 @@ module trunc_counters (
     integer   group;
     reg [5:0] read_at;
     reg [2:0] drain;
-    reg [7:0] group_amount  [0:7];
-    reg [1:0] group_pending [0:7];
+    reg [7:0] read_amount;
+    reg [1:0] read_pending;
+    reg [7:0] group_amount    [0:7];
+    reg [1:0] group_pending   [0:7];
+    reg [1:0] group_increment [0:7];
 
     initial begin
         flushing      = 1'b0;
@@ -125,9 +130,12 @@ module trunc_counters (
         read_state    = READ_IDLE;
         read_at       = 6'd0;
         drain         = 3'd0;
+        read_amount   = 8'd0;
+        read_pending  = 2'd0;
         for (group = 0; group < 8; group = group + 1) begin
-            group_amount[group]  = 8'd0;
-            group_pending[group] = 2'd0;
+            group_amount[group]    = 8'd0;
+            group_pending[group]   = 2'd0;
+            group_increment[group] = 2'd0;
         end
         read_done     = 1'b0;
         read_value    = 32'd0;
@@ -222,18 +230,22 @@ module trunc_counters (
                         ram_address <= read_at;
                         read_state  <= READ_RAM;
                     end
-                READ_RAM:  read_state <= READ_HOLD;
-                READ_HOLD: begin
+                READ_RAM: begin
                     for (group = 0; group < 8; group = group + 1) begin
-                        group_amount[group]  <= accumulator[{group[2:0], read_at[2:0]}];
-                        group_pending[group] <= pending[2*{group[2:0], read_at[2:0]} +: 2];
+                        group_amount[group]    <= accumulator[{group[2:0], read_at[2:0]}];
+                        group_pending[group]   <= pending[2*{group[2:0], read_at[2:0]} +: 2];
+                        group_increment[group] <= increment[2*{group[2:0], read_at[2:0]} +: 2];
                     end
-                    read_state <= READ_SUM;
+                    read_state <= READ_HOLD;
+                end
+                READ_HOLD: begin
+                    read_amount  <= group_amount[read_at[5:3]] + {6'd0, group_pending[read_at[5:3]]};
+                    read_pending <= group_increment[read_at[5:3]];
+                    read_state   <= READ_SUM;
                 end
                 READ_SUM: begin
                     read_done  <= 1'b1;
-                    read_value <= saturate_add(total, group_amount[read_at[5:3]]
-                                                      + {6'd0, group_pending[read_at[5:3]]});
+                    read_value <= saturate_add(total, read_amount + {6'd0, read_pending});
                     read_state <= READ_IDLE;
                 end
                 default: read_state <= READ_IDLE;

@@ -62,25 +62,39 @@ module link_fifo #(
         end
     end
 
-    // Read side, one entry per cycle whenever one is present. The entry is
-    // registered at the edge that makes it readable, from the pointer's next
-    // value, so the reader sees it in the same cycle as before and the RAM
-    // read stays inside the FIFO. That edge comes one reading period after
-    // the first synchronizer stage took the write pointer, so the write has
-    // one period to settle (FIFO data 1 in the crossing table).
-    wire [4:0] rd_bin_next = rd_bin + 5'd1;
-    wire [4:0] rd_bin_step = ~rd_open ? 5'd0 : rd_valid ? rd_bin_next : rd_bin;
-    reg  [WIDTH-1:0] read_word;
+    // Read side, one entry per cycle whenever one is present. Both the entry
+    // at the pointer and the one after it are registered in every cycle, from
+    // registers only, and the reader takes the one that the pointer moved to.
+    // It sees the word in the same cycle as an unregistered read, and the
+    // write has one reading period to settle (FIFO data 1 in the crossing
+    // table), from the first synchronizer stage's edge to the second's. A
+    // closed side reads entry 0, where its pointer starts again.
+    wire [4:0] rd_bin_next  = rd_bin + 5'd1;
+    wire [3:0] stay_address = rd_open ? rd_bin[3:0] : 4'd0;
+    reg  [WIDTH-1:0] word_stay;
+    reg  [WIDTH-1:0] word_step;
+    reg              stepped;
 
-    initial read_word = {WIDTH{1'b0}};
+    initial begin
+        word_stay = {WIDTH{1'b0}};
+        word_step = {WIDTH{1'b0}};
+        stepped   = 1'b0;
+    end
 
     assign rd_valid = rd_open & (rd_gray != wr_gray_at_rd);
-    assign rd_data  = read_word;
+    assign rd_data  = stepped ? word_step : word_stay;
 
     always @(posedge rd_clk) begin
-        rd_bin    <= rd_bin_step;
-        rd_gray   <= rd_bin_step ^ (rd_bin_step >> 1);
-        read_word <= entries[rd_bin_step[3:0]];
+        word_stay <= entries[stay_address];
+        word_step <= entries[rd_bin_next[3:0]];
+        stepped   <= rd_valid;
+        if (~rd_open) begin
+            rd_bin  <= 5'd0;
+            rd_gray <= 5'd0;
+        end else if (rd_valid) begin
+            rd_bin  <= rd_bin_next;
+            rd_gray <= rd_bin_next ^ (rd_bin_next >> 1);
+        end
     end
 
 endmodule

@@ -226,11 +226,13 @@ module link_sweep #(
     end
 
     // The verdict is read in the cycle in which the test ends, because the
-    // rings turn on. It is selected by a copy of the rotation kept beside the
-    // checkers, since the rotation itself goes to every lane of the side.
-    (* keep *) reg [3:0] confirm_rotation;
+    // rings turn on. It is picked by a one-hot mask of the rotation, each bit
+    // of which meets only its own checker, so the pick starts beside the
+    // checkers and one wire reaches the state.
+    reg  [11:0] confirm_mask;
+    wire        confirm_pass = |(verdict & confirm_mask);
 
-    initial confirm_rotation = 4'd0;
+    initial confirm_mask = 12'd0;
 
     reg         full_length;
     wire        test_end = full_length | all_failed;
@@ -360,7 +362,7 @@ module link_sweep #(
                 test_count <= test_count + 8'd1;
                 if (test_end & ~walking) begin
                     if (confirm) begin
-                        if (~all_failed & verdict[confirm_rotation]) begin
+                        if (~all_failed & confirm_pass) begin
                             aligned <= 1'b1;
                             state   <= LOCKED;
                         end else begin
@@ -391,7 +393,7 @@ module link_sweep #(
                     end else begin
                         target   <= eye_start + (half << TAP_SHIFT);
                         rotation <= eye_rotation;
-                        confirm_rotation <= eye_rotation;
+                        confirm_mask <= 12'd1 << eye_rotation;
                         confirm  <= 1'b1;
                         state    <= MOVE;
                     end

@@ -210,7 +210,7 @@ module link_top #(
     reg  [12:0] control_pending;
     reg  [12:0] control_sent;
     reg  [11:0] right_offset;
-    wire        control_start   = control_idle & core_open & (control_pending != 13'd0);
+    reg         control_start;
 
     wire        query_idle;
     wire        query_done;
@@ -224,6 +224,7 @@ module link_top #(
     initial begin
         control_pending = 13'h1fff;
         control_sent    = 13'd0;
+        control_start   = 1'b0;
         right_offset    = ARRIVAL_OFFSET;
         query_start     = 1'b0;
         query_link      = 4'd0;
@@ -253,7 +254,12 @@ module link_top #(
     );
 
     // A core reset restarts and clears the right-side receivers too, and a
-    // new D restarts them; every transfer carries the current D
+    // new D restarts them; every transfer carries the current D. The start is
+    // registered, so a transfer carries the pending bits of its own cycle,
+    // and one started on a busy handshake fails and is sent again.
+    always @(posedge clk)
+        control_start <= ~rst & control_idle & core_open & (control_pending != 13'd0) & ~control_start;
+
     always @(posedge clk) begin
         if (rst)
             control_pending <= 13'h1fff;
