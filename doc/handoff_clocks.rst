@@ -23,32 +23,32 @@ their sites, sources, constraints and figures for the hand-off.
 --------
 
 Every clock of the design is listed in the following table with its constraint and the Fmax that
-nextpnr reported for the committed seed (seed 1) of run 30, design a57d961 (runs/board). The edge
+nextpnr reported for the committed seed (seed 1) of run 38, design 9fc70b7 (runs/board). The edge
 clocks reach gearing cells only and have no Fmax of their own.
 
 ================  ==============  ======  ================================  ===========  ========
 Clock             Net             MHz     Source                            Constraint   Fmax
 ================  ==============  ======  ================================  ===========  ========
-Experiment        exp_clk_p       40.079  LVDS pin N6/N7, PCLKT7_1          40.08 MHz    703.23
+Experiment        exp_clk_p       40.079  LVDS pin N6/N7, PCLKT7_1          40.08 MHz    707.21
 Left edge         eclk_l          240.48  multiplier on P5/P4 (PCLKT6_1)    derived      gearing
                                           or edge PLL EHXPLL_LL                          only
 Right edge        eclk_r          240.48  multiplier on N27/N26 (PCLKT2_1)  derived      gearing
                                           or edge PLL EHXPLL_LR                          only
-Core              clk_core        120.24  left CLKDIVF, edge clock / 2      derived      123.21
-Right word        clk_word_r      120.24  right CLKDIVF, edge clock / 2     derived      146.99
-Ethernet          clk_eth         125     Ethernet PLL CLKOP                derived      129.37
-RGMII receive     rgmii_rxc       125     PHY, pin A18, PCLKT1_0            125 MHz      195.85
-SRAM              clk_sram        133.33  SRAM PLL CLKOP                    derived      166.56
+Core              clk_core        120.24  left CLKDIVF, edge clock / 2      derived      128.19
+Right word        clk_word_r      120.24  right CLKDIVF, edge clock / 2     derived      150.90
+Ethernet          clk_eth         125     Ethernet PLL CLKOP                derived      138.54
+RGMII receive     rgmii_rxc       125     PHY, pin A18, PCLKT1_0            125 MHz      201.57
+SRAM              clk_sram        133.33  SRAM PLL CLKOP                    derived      177.56
 SRAM shifted      clk_sram_shift  133.33  SRAM PLL CLKOS, 5.00 ns later     derived      ODDRX1F
                                                                                          only
 Local reference   local_40m       40.000  SRAM PLL CLKOS2                   none         see text
-Always-on         osc_25m         25      oscillator, pin C17, PCLKT0_0     25 MHz       106.89
+Always-on         osc_25m         25      oscillator, pin C17, PCLKT0_0     25 MHz       165.78
 ================  ==============  ======  ================================  ===========  ========
 
 The constraints are set in flow/clocks.lpf and flow/clocks_external.lpf (the multiplier pins at
 240.48 MHz), and flow/clock_table.csv holds the clock names and frequencies that the timing check
-compares. The core meets its clock by 2.5 percent and the Ethernet clock by 3.5 percent on this
-seed, short of the third that the flow aims at (README, known issue 2). The local reference
+compares. The core meets its clock by 6.6 percent and the Ethernet clock by 10.8 percent on this
+seed, short of the third that the flow aims at (README, known issues). The local reference
 drives only the fabric reference select of the edge PLLs, so it has a load in the PLL build alone.
 In the PLL build on the local reference the edge clocks run at 240.00 MHz and the core and right
 word clocks at 120.00 MHz. In the external build the multipliers run free near 240.48 MHz while the
@@ -256,16 +256,17 @@ row between these two domains names only the other direction.
 
 No crossing path is constrained in place and route. The routed delays of the crossings are checked
 against the bounds of the specification's section 6.4 on the routed SDF by make board-crossings,
-which passed on runs 33 and 34 (runs/board/README.md). nextpnr-ecp5 0.11.1 does not hold-check clocks
+which passed on seeds 1, 3 and 4 of run 38 (runs/board/README.md). nextpnr-ecp5 0.11.1 does not hold-check clocks
 without a common driver, so its hold analysis does not cover the crossings between unrelated
 clocks either.
 
 8 Status
 --------
 
-Run 30 (design a57d961) met every clock with no hold violation on seeds 1, 2 and 3 in the production
-build, and make plls-test passes for both builds. The PLL build of that design misses the core
-clock at seed 1 by 0.16 ns. The relock was measured at the pins at the design's own settings only
-with a modeled multiplier of 2 ms lock (make relock-run). The multipliers' properties, the crossing
-delays and the reset of every domain alone in mid-traffic outside the link receivers and the
-host-side units are not yet verified.
+Run 38 (design 9fc70b7) met every clock with no hold violation on seeds 1, 3 and 4 in the production
+build, each on its first routing pass; seed 2 went into timing rip-up. make plls-test passes for both builds. The PLL
+build was not placed and routed on this design; that of a57d961 missed the core clock at seed 1 by
+0.16 ns. The relock was measured at the pins at the design's own settings only with a modeled
+multiplier of 2 ms lock (make relock-run). The multipliers' properties and the reset of every
+domain alone in mid-traffic outside the link receivers and the host-side units are not yet
+verified.

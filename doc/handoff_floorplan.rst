@@ -9,8 +9,8 @@ other cell to nextpnr's static placer (make board-pnr, --placer static). The fix
 from the pin plan and the clock plan. The block RAMs are fixed because the placer did not converge
 without them (run 2, runs/board), and their sites set the order of the sectors, with sector 0 nearest
 the left links, sector 3 nearest the right links, as the architecture plans it. The committed seed
-is 1 (SEED in mk/skeleton.mk), and its placement of run 30, design a57d961, is the one described
-here, shown in runs/board/placement_run30.png.
+is 1 (SEED in mk/skeleton.mk), and its placement of run 38, design 9fc70b7, is the one described
+here, shown in runs/board/placement_run38.png.
 
 Coordinates are the tile columns x (0 on the left side, 126 on the right) and rows y (0 at the
 top, 95 at the bottom) of the LFE5U-85F. Block RAM and DSP sites fill the rows 10, 22, 34, 46, 58,
@@ -44,36 +44,30 @@ ECLKSYNCB, CLKDIVF) are placed by nextpnr at that side's edge.
 3 Regions by Unit
 -----------------
 
-The placer put the units into the regions of the following table on seed 1 of run 30. Each region
-gives the 10th to 90th percentile of the columns and rows where the unit shows in the picture, and
-the last column says how the unit's colour was told from the others. flow/placement_png.py assigns
-the colours in the order in which units first appear in the netlist and prints the legend, which
-was not kept with the run. The colours were therefore matched by the block RAMs each unit owns (64
-pair tables, 24 in the L1 pipeline and readout, 6 in the register engine, 5 in the spy, 2 in the
-Ethernet MAC, 1 in the flash controller), by the pins, by the sector order of the pair tables and
-by area.
+The placer put the units into the regions of the following table on seed 1 of run 38. Each region
+gives the 10th to 90th percentile of the columns and rows of the unit's placed cells, as
+flow/placement_png.py prints them with the legend of the picture, from the placed netlist. The
+colour is that of the picture.
 
-=================================  ============  ===========  ========  ===============================
-Unit                               Colour        Columns      Rows      Told by
-=================================  ============  ===========  ========  ===============================
-Sector 0 map and sorter            dark red      3 to 22      27 to 74  left of the sector 0 tables,
-                                                                        larger than sectors 1 and 2
-Sector 1 map and sorter            brown         10 to 40     57 to 91  beside the sector 1 tables
-Sector 2 map and sorter            teal          49 to 83     69 to 91  beside the sector 2 tables
-Sector 3 map and sorter            yellow        90 to 121    52 to 89  largest unit, beside the
-                                                                        sector 3 tables
-Board sorter and output framer     mint          45 to 66     49 to 64  area, between the sectors
-Pair lookup                        orange        19 to 109    24 to 77  the 64 fixed block RAMs
-Left links, fast commands, timing  green         10 to 100    3 to 20   area, top strip
-Right links                        yellow-green  83 to 118    4 to 21   beside the right link pins
-L1 pipeline and readout            blue          29 to 84     35 to 48  24 block RAMs on row 46
-Register engine and registers      light cyan    56 to 100    22 to 52  6 block RAMs
-Ethernet MAC                       pink          83 to 121    18 to 39  2 block RAMs
-SRAM spy                           purple        37 to 63     0 to 27   5 block RAMs, SRAM data pins
-Flash controller                   magenta       40 to 61     3 to 21   1 block RAM
-Clocks and always-on control       olive         7 to 84      9 to 31   beside the oscillator pin
-Top-level I/O cells and glue       red           0 to 121     8 to 72   the pin cells
-=================================  ============  ===========  ========  ===============================
+=================================  ============  ======  ===========  ========
+Unit                               Colour        Cells   Columns      Rows
+=================================  ============  ======  ===========  ========
+Sector 0 map and sorter            mint          8,917   4 to 35      36 to 71
+Sector 1 map and sorter            maroon        8,258   6 to 46      72 to 91
+Sector 2 map and sorter            pink          8,240   49 to 85     69 to 92
+Sector 3 map and sorter            green         12,501  91 to 122    52 to 90
+Board sorter and output framer     magenta       2,852   46 to 60     39 to 66
+Pair lookup                        orange        11,639  17 to 114    26 to 77
+Left links, fast commands, timing  yellow        16,172  7 to 110     3 to 26
+Right links                        yellow-green  7,979   78 to 120    5 to 27
+L1 pipeline and readout            blue          6,264   27 to 76     37 to 48
+Register engine and registers      purple        8,799   54 to 95     20 to 55
+Ethernet MAC                       brown         6,071   79 to 118    24 to 43
+SRAM spy                           cyan          3,134   42 to 68     4 to 27
+Flash controller                   teal          855     52 to 77     3 to 23
+Clocks and always-on control       olive         809     56 to 75     2 to 23
+Top-level I/O cells and glue       red           1,985   25 to 109    4 to 72
+=================================  ============  ======  ===========  ========
 
 The four maps run from left to right in sector order along the lower half of the device, with the
 board sorter and the framer between sectors 0 and 2 and the pair lookup spread over the four block
@@ -83,32 +77,31 @@ its data pins on the top side, and the link receivers of both sides lie along th
 4 Long Paths
 ------------
 
-The placement leaves the following long routes, which set the worst paths of run 30 and of the runs
-before it.
+The placement leaves the following long routes, which set the worst core paths of the seeds of run
+38.
 
-===================  ===============================================  ====================
-Path                 Placement                                        Run
-===================  ===============================================  ====================
-Board sort input     sector 0's sorter at the left edge (dark red)    run 30, 8.12 ns with
-                     into the board sorter in the middle (mint)       6.46 ns of routing
-Readout FIFO         the FIFO's empty flag into the transmitter's     run 30, 7.73 ns with
-                     read address, within the readout, whose block    6.44 ns of routing
-                     RAMs spread along row 46
-Left link input      a left link's input register in its gearing      run 27, 8.16 ns with
-                     cell in column 0 into its word group in the      7.11 ns of routing
-                     green strip at the top
-===================  ===============================================  ====================
+========================  ===============================================  ====================
+Path                      Placement                                        Run 38
+========================  ===============================================  ====================
+L1 pipeline drop record   the crossing slot at column 95 into the drop     seed 1, 7.80 ns with
+                          record's entry counter at column 41 and its      6.52 ns of routing
+                          distributed RAM at column 92, along row 44
+Increment into the        the timing unit's phase in the top strip,        seed 3, 7.93 ns with
+counter read              through an increment's phase decode, into the    6.45 ns of routing
+                          counters' group registers
+Counter read              the read index through the group registers,      seed 4, 7.99 ns with
+                          spread among the 64 accumulators, into the       6.50 ns of routing
+                          read sum
+========================  ===============================================  ====================
 
-In run 30 the left link lanes sit in the top strip, up to 50 rows from their pins in column 0,
-because the sector 0 map takes the left edge below them. Such a route from the IDDRX2F to a lane
-took most of a core cycle in run 27 (third row).
+The left link lanes sit in the top strip, whose cells spread over columns 7 to 110, because the
+sector 0 map takes the left edge below them. Such a route from the IDDRX2F to a lane took most of a
+core cycle in run 27.
 
 5 Status
 --------
 
 Only the block RAMs of the pair tables are fixed. No unit has a region constraint, and the
-regions move from seed to seed, as the failing paths of runs 22 to 30 show (README, known issue
-3). The regions above hold for seed 1 of run 30 only, and they were read from the picture, so
-their colour match rests on the block RAM sites and on area and was not checked against the placed
-netlist. Seeds 2 and 3 of run 30 and the PLL build (runs/board/placement_run30_pll.png) are not
-described here.
+regions move from seed to seed, as the failing paths of runs 22 to 38 show (runs/board). The
+regions above hold for seed 1 of run 38 only. Seeds 2 to 4 of run 38 (runs/board/README.md) and the
+PLL build, which was not placed on this design, are not described here.

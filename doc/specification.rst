@@ -361,8 +361,9 @@ RESTART_WAIT    480960   core cycles of the settle timer, the 4.0 ms alignment d
 ==============  =======  ======================================================================
 
 The area and the out-of-context timing of the link receivers are given in the following table for
-the present design, for d036a4e, whose crossing buffers were indexed by N alone, and for the designs
-before and after the rotation-parallel sweep and the link states. The area is that of link_top
+the present design, for 1ed9fea, whose right-side FIFOs were read without a register, for d036a4e,
+whose crossing buffers were indexed by N alone, and for the designs before and after the
+rotation-parallel sweep and the link states. The area is that of link_top
 synthesized alone with the board's synthesis settings (make link-area), in LUT4 sites (LUT4 plus two
 per CCU2C). The timing is nextpnr-ecp5 out of context with register stand-ins for the pin cells
 (make link-ooc-seeds) on placement seeds 1, 2 and 3, whose goal is a third of margin over 120.24
@@ -376,15 +377,20 @@ ed96c4b, one rotation at a time   10,690      6,083       162.3, 168.3, 179.9   
 and link states
 d036a4e, buffers indexed by N     12,125      7,604       173.9, 169.6, 174.9    166.2, 170.7, 178.4
 1ed9fea, running crossing count   13,423      8,942       162.8, 170.3, 169.7    172.2, 167.0, 169.2
+9fc70b7, FIFO read into           13,859      9,507       166.1, 169.1, 168.5    161.9, 170.9, 158.7
+registers
 ================================  ==========  ==========  =====================  =====================
 
 The checkers, the run registers and the walk of the two sequencers, the hit registered ahead and
 the late flag of the 24 buffers, the hold-off counters and the link states take most of the
-difference between the second design and the first. The present design adds to d036a4e the running
-crossing count, each buffer's registers for the timing unit's offsets, read crossing and drops
-(Section 4.3), the slot read at phase 1 into registers, and the gap flags. Every signal from the
-timing unit reaches the 24 buffers through registers of their own, and the worst core paths of the
-three seeds lie outside the buffers.
+difference between the second design and the first. 1ed9fea adds to d036a4e the running crossing
+count, each buffer's registers for the timing unit's offsets, read crossing and drops (Section 4.3),
+the slot read at phase 1 into registers, and the gap flags, so every signal from the timing unit
+reaches the 24 buffers through registers of their own. The present design reads both candidate
+entries of each right-side FIFO into registers (Section 6.4), picks the sweep's confirm verdict by a
+one-hot mask and registers the start of the right-side control transfer. It misses the goal in the
+right word clock on seed 3, where a lane's word strobe reaches the write enables of the FIFO's two
+RAM copies across the side (README, known issues).
 
 4.2 Link Alignment
 ~~~~~~~~~~~~~~~~~~

@@ -64,6 +64,7 @@ def main():
         cells = json.load(handle)["modules"][args.top]["cells"]
 
     groups = {}
+    places = {}
     image = numpy.full((ROWS * SCALE, COLUMNS * SCALE, 3), 24, dtype=numpy.uint8)
     for name, cell in cells.items():
         bel = cell.get("attributes", {}).get("NEXTPNR_BEL")
@@ -76,11 +77,17 @@ def main():
             group = next((label for pattern, label in UNITS if re.match(pattern, name)), "other")
         colour = PALETTE[groups.setdefault(group, len(groups)) % len(PALETTE)]
         x, y = int(match.group(1)), int(match.group(2))
+        places.setdefault(group, []).append((x, y))
         image[y * SCALE:(y + 1) * SCALE - 1, x * SCALE:(x + 1) * SCALE - 1] = colour
 
     write_png(args.output, image)
+    # Legend with each group's cells and its region, the 10th to 90th
+    # percentile of the columns and rows
     for group, index in sorted(groups.items(), key=lambda item: item[1]):
-        print(f"{PALETTE[index % len(PALETTE)]} {group}")
+        where = numpy.array(places[group])
+        low, high = numpy.percentile(where, [10, 90], axis=0).round().astype(int)
+        print(f"{str(PALETTE[index % len(PALETTE)]):16s} {group:48s} {len(where):6d} cells  "
+              f"columns {low[0]:3d} to {high[0]:3d}  rows {low[1]:2d} to {high[1]:2d}")
     return 0
 
 

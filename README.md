@@ -42,7 +42,7 @@ individual groups are listed in `doc/specification.rst`, section 13.
 | `make framer-test` | output framer alone through every move of its word boundary, against section 8.2 of the specification |
 | `make relock-run` | clock loss and relock at the pins at the design's own settings, under Verilator |
 | `make board-tb-long`, `make board-tb-tables-full` | board testbench past orbit wraps at 32 and 35 bins; full table load over Ethernet |
-| `make release` | every full-size run of a release side by side (four production seeds, the PLL build, the 35-bin image, bitstream, SDF hold and crossings, relock, rate and spy runs, coverage, netlist smoke test, four-state run, model acceptance), one pass or fail summary with the commit in `build/release/summary.txt`; not yet run as a whole, its place-and-route parts take about 70 minutes each and the full spy run 8 to 9 hours |
+| `make release` | every full-size run of a release side by side (four production seeds, the PLL build, the 35-bin image, bitstream, SDF hold and crossings, relock, rate and spy runs, coverage, netlist smoke test, four-state run, model acceptance), one pass or fail summary with the commit in `build/release/summary.txt`; not yet run as a whole, its place-and-route parts take about 25 minutes each when the first routing pass meets (run 38) and hours in timing rip-up, and the full spy run 8 to 9 hours |
 | `make board-tb-spy-long`, `make link-acquire-labels` | spy ring wrap and full one-shot capture at the pins; acquisition with corrupted labels (fails, known issue 15) |
 | `make spy-long` | full 262,144-crossing spy capture through the address wrap, read back word for word |
 | `make rate-run` | 10,000 L1As at 100 kHz read out over the RGMII pins with register traffic, Ethernet-side chain |
@@ -58,13 +58,16 @@ individual groups are listed in `doc/specification.rst`, section 13.
 ## Status
 
 Figures name the commit of the design they were measured on. Records are in `runs/` and in the
-testbench documents. The image of this commit is that of 1ed9fea (run 36): crossing buffers indexed
+testbench documents. The image of this commit is that of 9fc70b7 (run 38): crossing buffers indexed
 by a crossing count that runs on through the orbit wrap, with their words dropped at a BC0 that moves
 the crossing counter, each taking the timing unit's signals through registers of its own; the park
 before the switch back at the output word boundary; the commissioning eye kept in the timing record;
-the edge PLL reset raised at every entry into PLL_RESET; the source addresses taken once per frame.
-Later commits changed testbenches, documents and run records only. The before-and-after runs of
-these changes are in `runs/checks/` and `runs/link/`.
+the edge PLL reset raised at every entry into PLL_RESET; the source addresses taken once per frame;
+the core reset's second stage built once more for each of the core registers, the trigger core and
+the link receivers; the right-side FIFOs read into registers; the counter read picked by groups of
+eight; the transmit header, the response bytes, the readout stream, the flash command and the L1
+frame parity taken from registers. Later commits changed documents and run records only. The
+before-and-after runs of these changes are in `runs/checks/`, `runs/link/` and `runs/board/`.
 
 Met:
 - Pin and bank plan: 160 ports on 195 balls, checked against the Trellis database of LFE5U-85F, CABGA756
@@ -86,8 +89,8 @@ Met:
   every forwarded-clock period and the multiplier reset pulse at every entry into PLL_RESET checked
   (ci 80, errors 59, resets 58, tables 61, readout 89, spy_flash 86, clockloss 121,
   clockloss_drift 121, spread_drift 80, swap_retry 66, edges 83, late_ack 80, spy_modes 81, proto 81,
-  lockdrop 60, bc0_move 91 checks, the stand-in bench 16, the four-state run 24; RTL of 1ed9fea,
-  `make -j6 test` on 8848678, `tb/board/README.rst`), and in every cycle the crossing buffers' phase
+  lockdrop 60, bc0_move 91 checks, the stand-in bench 16, the four-state run 24; `make -j6 test` on
+  9fc70b7, `tb/board/README.rst`), and in every cycle the crossing buffers' phase
   copies against the timing unit's phase; latency 798,424 ps = 384 bit periods = 32 crossings after
   reset, after every resync and after a clock loss.
 - Cases of the pin-level mends, each failing on the earlier RTL (`runs/checks/`): links 7 and 13 twelve
@@ -101,15 +104,13 @@ Met:
   the last closed cycle (`edges`); the late acknowledge after a bridge time-out (`late_ack`); spy modes 1
   and 2 and a capture overflow (`spy_modes`); the protocol models' counterexamples that the board can reach
   (`proto`; `tb/board/README.rst` gives how each one is reached at the pins); the BUILD bit of vote spill.
-- Link receivers out of context with a third of margin on placement seeds 1, 2 and 3 (`make
-  link-ooc-seeds`, which fails below 160.32 MHz; 1ed9fea, `runs/link/`): core clock 162.84, 170.33
-  and 169.69 MHz, right word clock 172.18, 167.00 and 169.15 MHz. Before the running crossing count
-  (d036a4e) the core clock reached 173.91, 169.55 and 174.92 MHz, and after it (cfd794d) 159.92,
-  145.16 and 156.69 MHz, which the target rejects.
+- Link receivers out of context (`make link-ooc-seeds`, 9fc70b7, `runs/link/`): the core clock has
+  its third of margin on placement seeds 1, 2 and 3 (166.11, 169.09 and 168.46 MHz against 160.32
+  MHz); the right word clock misses it on seed 3 (known issue 16).
 - Link alignment bound derived from the RTL's cycle counts: 195,564 core cycles (1.63 ms) per side, both
   sides in parallel (specification, section 4.2), each sweep measured against it in `make link-smoke`.
 - Relock within 10 ms at the design's own settings, at the pins, in the production build with an assumed
-  2 ms multiplier lock (`make relock-run`, RTL of 1ed9fea, the same figures as on 32219a2,
+  2 ms multiplier lock (`make relock-run`, RTL of 9fc70b7, the same figures as on 32219a2,
   `tb/relock/README.rst`), counted from the
   clock's last return to the first valid frame, after which every valid frame equals the model: alive 4.64
   ms, dead 4.59 ms, bound 4.66 ms (each side 1.7 percent under its bound), late03 4.63 ms, late34 4.96
@@ -124,27 +125,29 @@ Met:
 - Forwarded clock: after a move of the word boundary it completes its high half and rises at the first new
   boundary 16 or more bit periods after its last rise; `make framer-test` (CI) checks all 36 moves, and
   every relock run and board case checks every period (one crossing, or 16 to 27 bit periods at a move).
-- Line coverage of the RTL: 92.40 percent (4,715 of 5,103 lines) from the ten CI cases of the coverage
+- Line coverage of the RTL: 92.45 percent (4,750 of 5,138 lines) from the ten CI cases of the coverage
   set and the three long cases, every uncovered range classified (306 lines of test gaps, 41 unreachable,
-  41 of constant functions), `make coverage` on the RTL of 1ed9fea with the testbench of 8848678.
+  41 of constant functions), `make coverage` on 9fc70b7.
 - Netlist smoke test: case `ci` on the netlist written by Yosys after `synth_ecp5`, with the testbench's
   shortened settings and the tables as start-up contents, equals the model at the pins in all 928
-  compared crossings with the RTL's latency, 32 checks (`make netlist-smoke` on the RTL of 1ed9fea,
-  testbench 1e37c83, `tb/netlist/README.rst`).
+  compared crossings with the RTL's latency, 32 checks (`make netlist-smoke` on 9fc70b7,
+  `tb/netlist/README.rst`).
 - Four-state run: no control output (the output lanes included) unknown from the end of the
   configuration, core, Ethernet and SRAM resets, and a planted missing reset caught (`make
-  board-tb-icarus`, 24 checks, RTL of 1ed9fea).
-- Area: the complete image packs to 65,001 TRELLIS_COMB at 32 bins (77.7 percent, design 1ed9fea, run
-  36) with 102 DP16KD, under the 80 percent ceiling; 35 bins packed to 63,143 (75.5 percent) on 85f8665,
+  board-tb-icarus`, 24 checks, 9fc70b7).
+- Area: the complete image packs to 65,909 TRELLIS_COMB at 32 bins (78.8 percent, design 9fc70b7, run
+  38) with 102 DP16KD, under the 80 percent ceiling; 35 bins packed to 63,143 (75.5 percent) on 85f8665,
   before the alignment change.
-- Complete production image placed and routed with `make board-pnr` on seeds 3 and 4 of this image
-  (1ed9fea, run 36), every clock met and no hold violation (core 123.30 and 122.25 MHz, Ethernet 127.62
-  and 127.18 MHz, right word 154.63 and 136.71 MHz, SRAM 167.22 and 152.56 MHz), every PLL within its
-  limits. The committed seed 1 and seed 2 did not finish (known issue 2).
+- Complete production image placed and routed with `make board-pnr` on the committed seed 1 and on
+  seeds 3 and 4 of this image (9fc70b7, run 38), each on its first routing pass, every clock met and no
+  hold violation, every PLL within its limits, and the bitstream of each packs (`make board-bitstream`):
+  core 128.19, 126.15 and 125.13 MHz, Ethernet 138.54, 129.89 and 134.73 MHz, right word 150.90, 141.04
+  and 141.18 MHz, SRAM 177.56, 167.06 and 177.15 MHz. Seed 2 failed its first pass by 0.11 ns and was
+  still in timing rip-up when this was written (known issue 2).
 - Clock crossings bounded in the routed delays: every row of the crossing table has a bound (specification,
-  section 6.4), and on the routed SDF of seeds 3 and 4 of run 36 every path between two clocks belongs to
-  one row and meets its bound (`make board-crossings SEED=n`, 8,469 paths), and hold recomputed with each
-  clock pin's own delay shows no violation in 77,997 register pairs (`make board-hold-sdf SEED=n`).
+  section 6.4), and on the routed SDF of seeds 1, 3 and 4 of run 38 every path between two clocks belongs
+  to one row and meets its bound (`make board-crossings SEED=n`, 4,488 paths), and hold recomputed with
+  each clock pin's own delay shows no violation in 80,832 register pairs (`make board-hold-sdf SEED=n`).
 - Registers, tables and counters over Ethernet: the truncation counters read over Ethernet equal the sums of
   the model's records; tables load over Ethernet and swap at a run boundary in mid-traffic, with the frames on
   both sides equal to the old and new tables (all 16 units outside CI, `make board-tb-tables-full`); a full
@@ -179,18 +182,15 @@ Open: every item of the known issues below.
    three-of-four fire rule cap any map at 88.6 percent on the acceptance sample (`doc/specification.rst`,
    section 12.5); spill reaches 99.3 percent of that ceiling. Fakes: none on the acceptance sample, 0.454 and
    0.728 per hundred crossings with three and four tracks. `make pymodel-accept` fails on this.
-2. Timing margin of the complete image: run 36 (1ed9fea, this commit's image) meets every clock on seeds 3
-   and 4 with the core 2.5 and 1.7 percent and Ethernet 2.1 and 1.7 percent over target. The committed
-   seed 1 and seed 2 had not finished after 3 h 10 min, still in the router's timing rip-up (seed 1 WNS
-   -0.20 to -0.35 ns over nine rounds, seed 2 about -0.49 ns over sixteen), and were stopped, so the
-   committed seed is not met on this image. The PLL build and the 35-bin image were not placed and routed
-   on this image. No unit of the complete image has the third of margin that the flow aims at. The worst
-   paths carry 6 to 7 ns of routing in 8.3 ns at 78 percent utilization and move from seed to seed (a
-   reset synchronizer into the counters, the board sorter, the flash address, the readout skid; on run 35
-   the run level into the L1 pipeline). The link receivers alone keep their third of margin out of context
-   on seeds 1 to 3, but one seed's figure moves by up to 20 MHz between designs that differ by a few
-   registers (`runs/link/`).
-3. Relock within 10 ms: the PLL build takes 17.65 ms at the data sheet's 15 ms lock (32219a2 and 1ed9fea). The
+2. Timing margin of the complete image: run 38 (9fc70b7, this commit's image) meets every clock on
+   the committed seed 1 with the core 6.6 percent and Ethernet 10.8 percent over target, and on seeds
+   3 and 4 with the core 4.9 and 4.1 percent. Seed 2 failed its first routing pass (WNS -0.11 ns) and
+   was still in the router's timing rip-up when this was written. No unit of the complete image has the third of
+   margin that the flow aims at. The worst paths carry 6.5 ns of routing in 8.3 ns at 79 percent
+   utilization and move from seed to seed (the L1 pipeline's drop record, an increment into the
+   counter read, the counter read itself). The PLL build and the 35-bin image were not placed and
+   routed on this image.
+3. Relock within 10 ms: the PLL build takes 17.65 ms at the data sheet's 15 ms lock (32219a2, 1ed9fea and 9fc70b7). The
    production build meets the limit with an assumed 2 ms multiplier lock, up to a lock of 4.92 ms (2.99 ms
    when the clock returns during a lock on the local reference); the part is not chosen. The output stops for
    2.0 ms at the switch back (review row C4). Relock cases not run: a loss in SWITCH, a return during a lock
@@ -213,8 +213,8 @@ Open: every item of the known issues below.
    the IDDRX2F and ODDRX2F and at the pins is judged by the wiring rule and the budgets, not from routed
    delays (specification, section 6.5). The crossing bounds of T/2 settling are a chosen margin without an
    MTBF calculation.
-8. The link receivers need at least 8 idle words in 32 to align and take 13,423 LUT4 sites and 8,942
-   flip-flops alone (link_top synthesized alone, 1ed9fea) against the plan's 3,600 LUTs. A line stuck high unlocks after 256 to 512 words, so
+8. The link receivers need at least 8 idle words in 32 to align and take 13,859 LUT4 sites and 9,507
+   flip-flops alone (link_top synthesized alone, 9fc70b7) against the plan's 3,600 LUTs. A line stuck high unlocks after 256 to 512 words, so
    its all-ones words are presented in crossings marked good for 6 to 13 us. A BC0 that moves the crossing
    counter drops every buffer's words for 16 or 17 crossings (case `bc0_move`); one that puts the counter
    ahead of the senders, or more than 10 crossings behind them, makes every read miss, so every link turns
@@ -261,3 +261,10 @@ Open: every item of the known issues below.
     windows from its start, and the specification's section 4.2 names label errors only, while the RTL
     also counts malformed idle words. `make link-acquire-labels` (outside CI) fails on this (dcdcd71:
     link 0's first acquisition failed at sender word 2,188).
+16. Link receivers out of context: on 9fc70b7 the right word clock reaches 161.86, 170.85 and 158.65
+    MHz on placement seeds 1, 2 and 3 against the goal of 160.32 MHz, so seed 3 misses it by 1.7 MHz
+    (`make link-ooc-seeds` fails); the core clock has its margin on all three. The limit is the
+    right-side FIFO's two RAM copies, one per read port, which the placer draws toward the crossing
+    buffers, so a lane's word strobe reaches their write enables across up to 36 rows. None of the
+    five designs timed with the complete image's mends met the goal in both clocks on all three
+    seeds (`runs/link/`).

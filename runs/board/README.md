@@ -529,3 +529,109 @@ sixteenth with WNS near -0.49 ns, and both were stopped so that the work could l
     seed 2: 34 arcs ripped up due to negative slack WNS=-0.49ns TNS=-10.26ns.  (last round)
 
 The picture `placement_run36.png` shows seed 3.
+
+## First routing passes of 5b9d514
+
+The committed seed of run 36 spent hours in the router's timing rip-up, which reports nothing
+until it ends. To find its failing paths, the netlist of 5b9d514 (the image of 1ed9fea) was placed
+and routed on seeds 1 to 4 with the flags of `make board-pnr` less `--tmg-ripup`, and with
+`--timing-allow-fail`, so that each run ends after its first routing pass and writes its report.
+These runs were diagnostic and are not figures of any image. Each took about 25 minutes.
+
+    seed   core         right word   Ethernet     SRAM
+    1      117.43 FAIL  133.89       127.71       166.14
+    2      116.35 FAIL  151.95       130.41       158.48
+    3      123.30       154.63       127.62       167.22
+    4      113.37 FAIL  136.71       126.58       151.95
+
+Seed 3 repeats run 36's seed 3 exactly. `flow/path_report.py --margin 0.06` grouped the endpoints
+within 6 percent of each period. The counters' flush and drain decisions led on seeds 1, 2 and 3,
+each starting at the core reset synchronizer two thirds of the device away (2.6 to 3.0 ns of one
+route); on seed 4 it was the counters' 64-way read of an accumulator (8.82 ns). Seed 1 also failed
+from a right-side FIFO's RAM read through the arrival index into a crossing buffer slot (8.54 ns).
+Ethernet came within 2.5 percent on every seed: the transmit header byte, the readout stream's 600
+enables behind the skid and the flash command decode into its 24 address enables.
+
+## Run 37: the first set of mends
+
+Run 37 is the design of 06c2237, with the paths above mended where they occur: the core reset's
+second stage built once more for each of the core registers, the trigger core and the link
+receivers (`reset_sync`, COPIES), the right-side FIFO's entry registered from the pointer's next
+value, the counter read picked by groups of eight, the transmit header registered, the response
+bytes picked by the low count bits, the readout stream moved on every advance, the flash command's
+code and address following the register while idle and the L1 frame parity formed behind its
+register. It packs to 64,860 TRELLIS_COMB. All four seeds failed their first routing pass and went
+into timing rip-up (first and last round seen):
+
+    seed 1: 526 arcs ripped up due to negative slack WNS=-1.26ns TNS=-343.68ns.   (6 rounds, -1.29 ns)
+    seed 2: 115 arcs ripped up due to negative slack WNS=-0.19ns TNS=-11.40ns.    (4 rounds, -0.10 ns)
+    seed 3:  56 arcs ripped up due to negative slack WNS=-0.08ns TNS=-3.13ns.     (5 rounds, -0.31 ns)
+    seed 4: 178 arcs ripped up due to negative slack WNS=-0.49ns TNS=-47.72ns.    (5 rounds, -0.22 ns)
+
+First passes of the same placements without rip-up (seeds 1, 2 and 4) found the cause on every
+seed: the pick among the groups had gone into the counter read's 33-bit saturating sum (total to
+read_value 9.58, 8.50 and 8.81 ns). The runs were stopped after about half an hour of rip-up. The
+next worst paths were a sector sorter (8.35 ns), the pair lookup's result (8.30 ns), the board
+sorter (8.29 ns) and the readout's room flag (8.44 ns); the core reset and the old counter paths
+no longer appeared.
+
+## Run 38: the second set of mends
+
+Run 38 is the design of 9fc70b7. The counter read now takes its groups of eight at READ_RAM, with
+the arriving increment, and forms the accumulator at the hold, so the 33-bit sum is the original
+one. The right-side FIFO registers both the entry at its pointer and the one after it, the sweep's
+confirm verdict is picked by a one-hot mask and the right-side control transfer starts from a
+register (`runs/link/`). It packs to 65,909 TRELLIS_COMB (78.8 percent, 1,049 more than run 37, most
+of them the FIFOs' second RAM copies) with 102 DP16KD. Seeds 1 to 4 ran side by side with `make
+board-pnr SEED=n`. Seeds 1, 3 and 4 met every clock with no hold violation on their first routing
+pass, in 24 to 26 minutes each:
+
+    seed 1                                               seed 3              seed 4
+    core             120.25 MHz  Fmax   128.19 MHz  met  126.15 MHz  met     125.13 MHz  met
+    right word       120.25 MHz  Fmax   150.90 MHz  met  141.04 MHz  met     141.18 MHz  met
+    Ethernet         125.00 MHz  Fmax   138.54 MHz  met  129.89 MHz  met     134.73 MHz  met
+    SRAM             133.33 MHz  Fmax   177.56 MHz  met  167.06 MHz  met     177.15 MHz  met
+    always-on         25.00 MHz  Fmax   165.78 MHz  met  169.15 MHz  met     160.10 MHz  met
+    RGMII receive    125.00 MHz  Fmax   201.57 MHz  met  191.64 MHz  met     183.86 MHz  met
+    experiment        40.08 MHz  Fmax   707.21 MHz  met  754.15 MHz  met     491.88 MHz  met
+    hold: no violation in the post-route analysis (all three seeds)
+
+The worst core path of seed 1 runs from the L1 pipeline's crossing slot through the drop record's
+entry counter into its distributed RAM (7.80 ns, 6.52 ns of routing, across 54 columns and back);
+`flow/path_report.py --margin 0.06` finds no other endpoint of seed 1 within 6 percent of a period.
+The worst core paths of seeds 3 and 4 end in the counter read (7.93 and 7.99 ns). The worst
+Ethernet paths are the receive parser's event flags (seed 1, 7.22 ns) and the flash register read
+(seeds 3 and 4, 7.70 and 7.42 ns). On the SDF of all three seeds the checks pass, and each
+bitstream packs (`make board-bitstream SEED=n`):
+
+    check_hold_sdf: 7 clock roots, 32 gearing cells, 2 relock steps, 0 errors (80,832 register pairs)
+    check_crossings: 33 table rows, 44 list entries, 4488 paths, 32 gearing cells, 0 errors
+
+The crossing paths fall from 8,469 to 4,488, because the right-side FIFO data now end in the FIFO's
+own registers instead of the crossing buffers.
+
+Seed 2 failed its first routing pass by 0.11 ns (16 arcs) and went into timing rip-up:
+
+    seed 2: 16 arcs ripped up due to negative slack WNS=-0.11ns TNS=-1.22ns.   (first round)
+    seed 2:  9 arcs ripped up due to negative slack WNS=-0.08ns TNS=-0.76ns.   (after 40 minutes)
+
+It was still running when this record was written.
+
+The picture `placement_run38.png` shows seed 1. `flow/placement_png.py --units` printed its legend
+with each unit's cells and the 10th to 90th percentile of their columns and rows:
+
+    (230, 25, 75)    other                                              1985 cells  columns  25 to 109  rows  4 to 72
+    (60, 180, 75)    sector 3 map and sorter                           12501 cells  columns  91 to 122  rows 52 to 90
+    (255, 225, 25)   left links, fast commands, timing                 16172 cells  columns   7 to 110  rows  3 to 26
+    (0, 130, 200)    L1 pipeline and readout                            6264 cells  columns  27 to  76  rows 37 to 48
+    (245, 130, 48)   pair lookup                                       11639 cells  columns  17 to 114  rows 26 to 77
+    (145, 30, 180)   register engine and registers                      8799 cells  columns  54 to  95  rows 20 to 55
+    (70, 240, 240)   SRAM spy                                           3134 cells  columns  42 to  68  rows  4 to 27
+    (240, 50, 230)   board sorter and framer                            2852 cells  columns  46 to  60  rows 39 to 66
+    (210, 245, 60)   right links                                        7979 cells  columns  78 to 120  rows  5 to 27
+    (250, 190, 190)  sector 2 map and sorter                            8240 cells  columns  49 to  85  rows 69 to 92
+    (0, 128, 128)    flash controller                                    855 cells  columns  52 to  77  rows  3 to 23
+    (170, 110, 40)   Ethernet MAC                                       6071 cells  columns  79 to 118  rows 24 to 43
+    (128, 0, 0)      sector 1 map and sorter                            8258 cells  columns   6 to  46  rows 72 to 91
+    (170, 255, 195)  sector 0 map and sorter                            8917 cells  columns   4 to  35  rows 36 to 71
+    (128, 128, 0)    clocks, clock-loss control, always-on registers     809 cells  columns  56 to  75  rows  2 to 23

@@ -53,6 +53,30 @@ lower across the wrap, and bx's running count is always the read count plus 3.
 The worst core paths of F lie outside the crossing buffers (seed 1 a lane's label check, 6.14 ns;
 seed 2 the right-side control handshake, 5.87 ns; seed 3 the status record, 5.89 ns).
 
+## The complete image's timing mends
+
+The mends of the complete image (`runs/board/`, runs 37 and 38) changed the link receivers in
+three places: the right-side FIFO reads into registers, the sweep's confirm verdict is picked by a
+one-hot mask, and the right-side control transfer starts from a register. The link receivers take
+the core reset from a copy of their own, which changes nothing out of context. `make
+link-ooc-seeds` was run on each step and on two variants of the FIFO, core clock and right word
+clock in MHz:
+
+| Design | FIFO read | Core, seeds 1 to 3 | Right word, seeds 1 to 3 | Worst missed path |
+|---|---|---|---|---|
+| 06c2237 | entry at the pointer's next value | 167.06, 169.03, 170.59 | 152.04, 176.06, 171.73 | sweep verdict by the confirm rotation, two 1.8 ns routes (6.58 ns) |
+| G | as 06c2237, verdict by mask | 162.31, 153.63, 155.09 | 176.58, 160.59, 174.83 | pointer step through the empty compare into the RAM address (6.51 ns); control start (6.16 ns) |
+| H | as 5b9d514, unregistered | 159.21, 163.72, 159.31 | 168.78, 177.53, 168.95 | not read |
+| I | as 06c2237 | 154.08, 154.75, 166.94 | 179.57, 165.26, 174.67 | not read |
+| 9fc70b7 | both candidate entries registered | 166.11, 169.09, 168.46 | 161.86, 170.85, 158.65 | a lane's strobe through the full compare into the write enables of both RAM copies (6.30 ns) |
+
+G, H and I carry the verdict mask and the registered control start; H and I differ from 9fc70b7
+in the FIFO only. 9fc70b7 is the design of the complete image and misses the goal of 160.33 MHz in
+the right word clock on seed 3 by 1.7 MHz. Its FIFO keeps two copies of the distributed RAM, one per
+read port, and the placer draws them toward the crossing buffers, so the write enable of a lane's
+word crosses up to 36 rows. The link receivers synthesize alone to 13,859 LUT4 sites and 9,507
+flip-flops (`make link-area`, 12,667 LUT4 and 596 CCU2C).
+
 ## Check of the check
 
 `make timing-test` (CI) runs `check_timing.py` with the link receivers' clock table and margin on
