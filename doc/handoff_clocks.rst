@@ -264,7 +264,8 @@ clocks either.
 --------
 
 Run 38 (design 9fc70b7) met every clock with no hold violation on seeds 1, 3 and 4 in the production
-build, each on its first routing pass; seed 2 went into timing rip-up. make plls-test passes for both builds. The PLL
+build, each on its first routing pass; seed 2 missed the core clock by 0.08 ns after 50 rounds of timing
+rip-up (119.05 MHz). make plls-test passes for both builds. The PLL
 build was not placed and routed on this design; that of a57d961 missed the core clock at seed 1 by
 0.16 ns. The relock was measured at the pins at the design's own settings only with a modeled
 multiplier of 2 ms lock (make relock-run). The multipliers' properties and the reset of every

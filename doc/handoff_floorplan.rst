@@ -87,8 +87,8 @@ L1 pipeline drop record   the crossing slot at column 95 into the drop     seed 
                           record's entry counter at column 41 and its      6.52 ns of routing
                           distributed RAM at column 92, along row 44
 Increment into the        the timing unit's phase in the top strip,        seed 3, 7.93 ns with
-counter read              through an increment's phase decode, into the    6.45 ns of routing
-                          counters' group registers
+counter read              through an increment's phase decode, into the    6.45 ns of routing;
+                          counters' group registers                        seed 2, 8.40 ns, fails
 Counter read              the read index through the group registers,      seed 4, 7.99 ns with
                           spread among the 64 accumulators, into the       6.50 ns of routing
                           read sum

@@ -43,7 +43,7 @@ individual groups are listed in `doc/specification.rst`, section 13.
 | `make relock-run` | clock loss and relock at the pins at the design's own settings, under Verilator |
 | `make board-tb-long`, `make board-tb-tables-full` | board testbench past orbit wraps at 32 and 35 bins; full table load over Ethernet |
 | `make release` | every full-size run of a release side by side (four production seeds, the PLL build, the 35-bin image, bitstream, SDF hold and crossings, relock, rate and spy runs, coverage, netlist smoke test, four-state run, model acceptance), one pass or fail summary with the commit in `build/release/summary.txt`; not yet run as a whole, its place-and-route parts take about 25 minutes each when the first routing pass meets (run 38) and hours in timing rip-up, and the full spy run 8 to 9 hours |
-| `make board-tb-spy-long`, `make link-acquire-labels` | spy ring wrap and full one-shot capture at the pins; acquisition with corrupted labels (fails, known issue 15) |
+| `make board-tb-spy-long`, `make link-acquire-labels` | spy ring wrap and full one-shot capture at the pins; acquisition with corrupted labels (fails, known issue 14) |
 | `make spy-long` | full 262,144-crossing spy capture through the address wrap, read back word for word |
 | `make rate-run` | 10,000 L1As at 100 kHz read out over the RGMII pins with register traffic, Ethernet-side chain |
 | `make rate-core-run` | 10,000 L1As at 100 kHz in `trigger_board` at its pins with register traffic, every record against the model (`tb/ratecore/README.rst`) |
@@ -106,7 +106,7 @@ Met:
   (`proto`; `tb/board/README.rst` gives how each one is reached at the pins); the BUILD bit of vote spill.
 - Link receivers out of context (`make link-ooc-seeds`, 9fc70b7, `runs/link/`): the core clock has
   its third of margin on placement seeds 1, 2 and 3 (166.11, 169.09 and 168.46 MHz against 160.32
-  MHz); the right word clock misses it on seed 3 (known issue 16).
+  MHz); the right word clock misses it on seed 3 (known issue 15).
 - Link alignment bound derived from the RTL's cycle counts: 195,564 core cycles (1.63 ms) per side, both
   sides in parallel (specification, section 4.2), each sweep measured against it in `make link-smoke`.
 - Relock within 10 ms at the design's own settings, at the pins, in the production build with an assumed
@@ -142,8 +142,7 @@ Met:
   seeds 3 and 4 of this image (9fc70b7, run 38), each on its first routing pass, every clock met and no
   hold violation, every PLL within its limits, and the bitstream of each packs (`make board-bitstream`):
   core 128.19, 126.15 and 125.13 MHz, Ethernet 138.54, 129.89 and 134.73 MHz, right word 150.90, 141.04
-  and 141.18 MHz, SRAM 177.56, 167.06 and 177.15 MHz. Seed 2 failed its first pass by 0.11 ns and was
-  still in timing rip-up when this was written (known issue 2).
+  and 141.18 MHz, SRAM 177.56, 167.06 and 177.15 MHz. Seed 2 misses the core clock (known issue 2).
 - Clock crossings bounded in the routed delays: every row of the crossing table has a bound (specification,
   section 6.4), and on the routed SDF of seeds 1, 3 and 4 of run 38 every path between two clocks belongs
   to one row and meets its bound (`make board-crossings SEED=n`, 4,488 paths), and hold recomputed with
@@ -169,9 +168,8 @@ Met:
 - Design review of the alignment change (rows A1 to A4) and of its design (B1 to B13), and the faults
   found at the pins (P1 to P6), each with its fix and covering run (`doc/design_review.rst`, sections 5
   to 7).
-- CI from a clean checkout with an empty HOME: all 47 groups passed in 21 minutes 30 seconds on 1f72783;
-  `make -j6 test` passed all 47 groups on 8848678 in 27 minutes on a machine shared with place-and-route
-  runs. The CI of the final commit was not measured before it landed.
+- CI from a clean checkout with an empty HOME: all 47 groups passed in 11 minutes 45 seconds on 4c4e042
+  (`.ci/run`), whose tree differs from this commit's in documents and run records only.
 
 Open: every item of the known issues below.
 
@@ -184,8 +182,11 @@ Open: every item of the known issues below.
    0.728 per hundred crossings with three and four tracks. `make pymodel-accept` fails on this.
 2. Timing margin of the complete image: run 38 (9fc70b7, this commit's image) meets every clock on
    the committed seed 1 with the core 6.6 percent and Ethernet 10.8 percent over target, and on seeds
-   3 and 4 with the core 4.9 and 4.1 percent. Seed 2 failed its first routing pass (WNS -0.11 ns) and
-   was still in the router's timing rip-up when this was written. No unit of the complete image has the third of
+   3 and 4 with the core 4.9 and 4.1 percent. Seed 2 misses the core clock: its first routing pass
+   failed by 0.11 ns, and the router ended after its 50 rounds of timing rip-up with the core at
+   119.05 MHz against 120.25 (8.40 ns, the timing unit's phase through an increment's phase decode
+   into the counters' group registers, 6.79 ns of it routing); its other clocks meet (Ethernet 133.96,
+   right word 129.10 MHz). No unit of the complete image has the third of
    margin that the flow aims at. The worst paths carry 6.5 ns of routing in 8.3 ns at 79 percent
    utilization and move from seed to seed (the L1 pipeline's drop record, an increment into the
    counter read, the counter read itself). The PLL build and the 35-bin image were not placed and
@@ -246,22 +247,19 @@ Open: every item of the known issues below.
     excess over 384 bit periods from 0 to the fast-command link's DELAYF delay plus its capture wait,
     where the design gives exactly that sum less one bit period, and no case puts the fast-command
     sender at a phase that makes the term negative (specification, section 5).
-13. CI took 21 minutes 30 seconds on 1f72783 and `make -j6 test` 27 minutes on 8848678 on a shared
-    machine, against an aim of twenty; the four-state run alone takes
-    about 13 minutes, and the planted faults 11 minutes.
-14. Planted faults: row 16 of `tests/mutants/table.csv`, which keeps the error count of a link's
+13. Planted faults: row 16 of `tests/mutants/table.csv`, which keeps the error count of a link's
     acquisition in `link_scan.v` from being cleared every 256 words, is caught by the acquisition run
     of `make link-smoke` (d1103bc): link 0 acquires from the orbit wrap for 3,227 words with 12 spread
     bad words and hands over after 9,680 cycles against the bound of 10,796, and with the fault its
     acquisition fails at its fourth bad word. Only row 16 was run again after that; the other drawn
     rows were caught on 87871e9 (`runs/mutants/`). Row 20 does not build and was replaced by row 22.
-15. A corrupted label costs a lane two label errors in its acquisition, because the idle word after it
+14. A corrupted label costs a lane two label errors in its acquisition, because the idle word after it
     no longer follows the corrupted count, so two bad labels within one 256-word window fail the
     acquisition where four malformed words are needed. The acquisition counts errors in fixed 256-word
     windows from its start, and the specification's section 4.2 names label errors only, while the RTL
     also counts malformed idle words. `make link-acquire-labels` (outside CI) fails on this (dcdcd71:
     link 0's first acquisition failed at sender word 2,188).
-16. Link receivers out of context: on 9fc70b7 the right word clock reaches 161.86, 170.85 and 158.65
+15. Link receivers out of context: on 9fc70b7 the right word clock reaches 161.86, 170.85 and 158.65
     MHz on placement seeds 1, 2 and 3 against the goal of 160.32 MHz, so seed 3 misses it by 1.7 MHz
     (`make link-ooc-seeds` fails); the core clock has its margin on all three. The limit is the
     right-side FIFO's two RAM copies, one per read port, which the placer draws toward the crossing

@@ -610,12 +610,20 @@ bitstream packs (`make board-bitstream SEED=n`):
 The crossing paths fall from 8,469 to 4,488, because the right-side FIFO data now end in the FIFO's
 own registers instead of the crossing buffers.
 
-Seed 2 failed its first routing pass by 0.11 ns (16 arcs) and went into timing rip-up:
+Seed 2 failed its first routing pass by 0.11 ns (16 arcs) and went into timing rip-up. The router
+ended after its 50 rounds, 58 minutes of routing and 68 minutes in all, with the core still short:
 
     seed 2: 16 arcs ripped up due to negative slack WNS=-0.11ns TNS=-1.22ns.   (first round)
-    seed 2:  9 arcs ripped up due to negative slack WNS=-0.08ns TNS=-0.76ns.   (after 40 minutes)
+    seed 2:  9 arcs ripped up due to negative slack WNS=-0.08ns TNS=-0.76ns.   (last rounds)
+    ERROR: Max frequency for clock                '$glbnet$clk_core': 119.05 MHz (FAIL at 120.25 MHz)
 
-It was still running when this record was written.
+Its other clocks meet (right word 129.10, Ethernet 133.96, SRAM 176.09, always-on 154.34, RGMII
+receive 173.88, experiment 759.30 MHz). nextpnr stops on the failed clock, so the flow's timing check
+did not run on seed 2, and its hold, crossing and bitstream checks were not run. Its worst core path
+runs from the timing unit's crossing phase through the phase decode of an increment into the
+counters' group registers (8.40 ns, 6.79 ns of routing). The counter read takes the arriving
+increments at READ_RAM, and they come from the core units' decodes without a register of their own.
+The same path is the worst of seed 3 (7.93 ns).
 
 The picture `placement_run38.png` shows seed 1. `flow/placement_png.py --units` printed its legend
 with each unit's cells and the 10th to 90th percentile of their columns and rows:
