@@ -66,7 +66,8 @@ the edge PLL reset raised at every entry into PLL_RESET; the source addresses ta
 the core reset's second stage built once more for each of the core registers, the trigger core and
 the link receivers; the right-side FIFOs read into registers; the counter read picked by groups of
 eight; the transmit header, the response bytes, the readout stream, the flash command and the L1
-frame parity taken from registers. Later commits changed documents and run records only. The
+frame parity taken from registers. Later commits changed documents, run records and the placement
+picture's script only. The
 before-and-after runs of these changes are in `runs/checks/`, `runs/link/` and `runs/board/`.
 
 Met:
