@@ -170,7 +170,8 @@ Met:
   found at the pins (P1 to P6), each with its fix and covering run (`doc/design_review.rst`, sections 5
   to 7).
 - CI from a clean checkout with an empty HOME: all 47 groups passed in 11 minutes 45 seconds on 4c4e042
-  (`.ci/run`), whose tree differs from this commit's in documents and run records only.
+  (`.ci/run`), whose tree differs from this commit's in documents, run records and the line endings
+  of two fault tables (`aon-tb` and `readout-faults` passed again on the restored tables).
 
 Open: every item of the known issues below.
 
